@@ -213,11 +213,12 @@ an ERROR response. Reserved bits read as zero and ignore writes.
    * - 0x0018
      - BAND1
      - RW
-     - [7:0] LO, [15:8] HI; reset 0x0000FF00 (empty)
+     - [7:0] LO, [15:8] HI; reset 0x0000FF00 (bins 0 to 255)
    * - 0x001C
      - BAND2
      - RW
-     - [7:0] LO, [15:8] HI; reset 0x0000FF00 (empty)
+     - [7:0] LO, [15:8] HI; reset 0x0000FF00 (bins 0 to 255, so after
+       reset every bin is in band 1)
    * - 0x0020
      - PIVOT_FLOOR
      - RW
@@ -241,8 +242,9 @@ an ERROR response. Reserved bits read as zero and ignore writes.
      - RO, core
      - bin ``k`` word ``w`` at 0x2000 + 32k + 4w
 
-Registers marked core are read through the crossing and take wait states,
-about four ``fabric_clk`` cycles. While the core is in reset they, and a
+Registers marked core are read through the crossing and take 7 to 9 wait
+states, and 2 to 4 more when a core access comes straight after another. A
+CONTROL write that sends a command to the core takes about 8 wait states. While the core is in reset they, and a
 START, get an ERROR response.
 
 IRQ: ``ahb_irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
