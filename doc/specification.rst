@@ -401,5 +401,14 @@ written, with ``F`` the front-end fill:
 
 ``512 + 7 × 3,840 + 1,792 + F + 4,096 + solver latency``
 
-which is about 33,500 cycles for ``F`` near 275. The specification's goal is
+which is 33,564 cycles plus the solver's latency for ``F`` = 284 (front end
+section). The specification's goal is
 ``bench_estimate_cycles`` at most 35,000 with two solver lanes.
+
+.. include:: units/front.rst
+
+.. include:: units/accumulator.rst
+
+.. include:: units/solver.rst
+
+.. include:: units/control.rst

@@ -1,0 +1,84 @@
+// SDF stage with its feedback delay in a two-port register file macro
+module dea_fft_stage_ram #(
+  parameter int IW     = 16,
+  parameter int AW     = 7,
+  parameter bit ROTATE = 1'b0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 enable,
+  input  logic [7:0]           position,
+  input  logic signed [IW-1:0] x_re,
+  input  logic signed [IW-1:0] x_im,
+  output logic signed [IW:0]   y_re,
+  output logic signed [IW:0]   y_im,
+  output logic                 ram_wr_en,
+  output logic [AW-1:0]        ram_wr_addr,
+  output logic [63:0]          ram_wr_data,
+  output logic                 ram_rd_en,
+  output logic [AW-1:0]        ram_rd_addr,
+  input  logic [63:0]          ram_rd_data
+);
+
+  localparam int DELAY = 1 << AW;
+  localparam int OW = IW + 1;
+
+  logic               second;
+  logic               rotate;
+  logic signed [OW-1:0] fb_re;
+  logic signed [OW-1:0] fb_im;
+  logic signed [OW-1:0] out_re;
+  logic signed [OW-1:0] out_im;
+  logic signed [OW-1:0] next_re;
+  logic signed [OW-1:0] next_im;
+
+  // stage control
+  assign second = (position & 8'(DELAY)) != 8'd0;
+  assign rotate = ROTATE && second && ((position & 8'(2 * DELAY)) != 8'd0);
+
+  dea_fft_butterfly #(
+    .IW (IW)
+  ) u_butterfly (
+    .x_re    (x_re),
+    .x_im    (x_im),
+    .fb_re   (fb_re),
+    .fb_im   (fb_im),
+    .second  (second),
+    .rotate  (rotate),
+    .out_re  (out_re),
+    .out_im  (out_im),
+    .next_re (next_re),
+    .next_im (next_im)
+  );
+
+  // The loop holds a write register, the macro and a read register, so the
+  // read runs three addresses ahead of the write. The two addresses then never
+  // meet, and a value written in cycle t+1 is back at the butterfly in t+DELAY.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ram_wr_addr <= '0;
+    end else if (enable) begin
+      ram_wr_addr <= ram_wr_addr + AW'(1);
+    end
+  end
+
+  assign ram_rd_addr = ram_wr_addr + AW'(3);
+  assign ram_wr_en = enable;
+  assign ram_rd_en = enable;
+
+  always_ff @(posedge clk) begin
+    ram_wr_data <= {{(64 - 2 * OW){1'b0}}, next_im, next_re};
+  end
+
+  always_ff @(posedge clk) begin
+    fb_re <= ram_rd_data[OW-1:0];
+    fb_im <= ram_rd_data[2*OW-1:OW];
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    y_re <= out_re;
+    y_im <= out_im;
+  end
+
+endmodule
