@@ -1,0 +1,412 @@
+============================
+Chakwal-DEA verification
+============================
+
+The top-level testbench ``chakwal_dea_tb`` drives ``chakwal_dea`` through its
+ports alone and checks every result word against the reference model. It was
+written from the interface document and the specification, without reference
+to the RTL. Each run loads one vector case, starts one or more estimates over
+AHB-Lite, sends the capture and reference bursts that the case holds, and
+compares the coefficient stream and AHB result reads with the model's
+expected words. A run ends with ``BENCH PASS`` only when no check failed.
+
+Testbench
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/chakwal_dea_tb.sv``
+     - clocks, resets, the design as ``dut``, register operations and the
+       twelve runs
+   * - ``tb/dea_tb_pkg.sv``
+     - register map, reset lengths, framing constants, error reporting and
+       the bench's own random generator
+   * - ``tb/dea_tb_ahb.sv``
+     - AHB-Lite master: back-to-back pipelined transfers, wait-state count,
+       response checks
+   * - ``tb/dea_tb_stream.sv``
+     - capture and reference driver: block bursts, random beats
+   * - ``tb/dea_tb_coef.sv``
+     - coefficient stream receiver: ``coef_tready`` patterns, packet and
+       beat checks
+   * - ``model/dea_model.py``
+     - whole-estimate model, chaining the front, accumulator and solver
+       unit models
+   * - ``tests/gen_cases.py``
+     - vector generator, writing ``tests/cases/<case>/``
+
+The design's outputs settle long before the next rising edge in simulation,
+so the bench drives every input on the falling edge of its clock and samples
+the outputs 50 ps later. This keeps the bench free of races on RTL and on
+zero-delay netlists alike. The bench never reaches inside ``dut``, uses no
+DPI and writes no files.
+
+Every run opens with both resets, which fall before the first clock edge
+and are held for 40 ``core_clk`` cycles with both clocks running.
+
+Verilator inlines every task at every call. To keep the build short, the AHB
+master and the register operations each run in one process that the calls
+hand their arguments to, and each run sits in its own ``initial`` block.
+
+Building and running
+--------------------
+
+The bench is built with Verilator and run from the project's root, once for
+each plusargs entry, with ``+period_ns`` appended last:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module chakwal_dea_tb \
+       tb/dea_tb_pkg.sv tb/dea_tb_ahb.sv tb/dea_tb_stream.sv \
+       tb/dea_tb_coef.sv tb/chakwal_dea_tb.sv rtl/*.sv tb/macros/*.v \
+       tb/cells/ICGx1_ASAP7_75t_L.v
+   obj_dir/Vchakwal_dea_tb +test=workload +seed=1 +period_ns=1.01725
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=``
+     - ``workload``
+     - the run
+   * - ``+seed=``
+     - 1
+     - seed of every random choice in the run
+   * - ``+period_ns=``
+     - 1.01725
+     - ``core_clk`` period
+   * - ``+fabric_ps=``
+     - 2500
+     - ``fabric_clk`` period
+   * - ``+fabric_offset_ps=``
+     - 370
+     - time of the first ``fabric_clk`` rising edge
+   * - ``+jitter_ps=``
+     - 0
+     - each ``fabric_clk`` period is drawn from period ± jitter, so the
+       phase between the clocks drifts
+   * - ``+watchdog_us=``
+     - 200
+     - simulated time after which the run fails
+
+Vectors
+=======
+
+``tests/gen_cases.py`` writes each case into its own folder. The signals are
+periodic multitone references, a PA model and 16-bit I/Q quantisation. Band 1
+carries 33 carriers in bins 20 to 52 and band 2 carries 41 carriers in bins
+180 to 220, each at -15 dBFS rms, so the pair sits at -12 dBFS. The capture
+is
+
+``y = g · Σ_b (a1_b·x_b + a3_b·x_b·|x_b|² + c_b·x_b·|x_other|²) + n``
+
+with a different complex gain per band, the powers taken relative to full
+scale, ``g`` = 1 and noise at -62 dBFS. The FFT shift of each case is the
+smallest that keeps every spectrum component below three quarters of full
+scale, and the generator checks that no spectrum lane saturates. Every
+seed is fixed, so two runs of the generator write the same files.
+
+Each folder holds three ``$readmemh`` files, each opening with a comment that
+names the generator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+   * - ``blocks.hex``
+     - one per sample, 256 per block: clip flag in bit 96, ``ref_tdata`` in
+       [95:32], ``cap_tdata`` in [31:0]
+   * - ``estimates.hex``
+     - a header of 32 words (estimate count, block count, the 32-bit sums of
+       both data files), then 32 words per estimate: CONFIG, BAND1, BAND2,
+       PIVOT_FLOOR, block count, the block numbers, one case parameter
+   * - ``expect.hex``
+     - 2,048 result words per estimate, bin ``k`` word ``w`` at
+       ``2048·e + 8·k + w``
+
+The bench checks both sums after loading, so a missing, truncated or stale
+file fails the run before any design check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Blocks
+     - Estimates
+   * - ``dual_band``
+     - 8 of both bands
+     - 0: 8 blocks with band ranges 16 to 56 and 176 to 224; 1: blocks 0 to
+       2 with the two halves of the spectrum as bands; 2: blocks 3 to 5
+       with narrow ranges 24 to 48 and 186 to 214; 3: 16 blocks, each block
+       twice in turn, with the ranges of 0
+   * - ``capture_gain``
+     - 3 with the references at -13 dBFS, ``g`` = 1.5
+     - one, 3 blocks
+   * - ``band_idle``
+     - 3 with band 2 silent, 3 of both bands
+     - the idle blocks at the default floor; the others at the lowest power
+       of two of PIVOT_FLOOR that catches a quarter of the in-band bins
+   * - ``lane_tones``
+     - 3, tones at bins 21, 85, 149 and 213 (one per spectra lane, near
+       -15, -19, -17 and -21 dBFS, each block within 4 dB of that) over
+       noise at -48 dBFS
+     - one, the two halves as bands
+   * - ``clipped_block``
+     - 3, the middle one at ``g`` = 2.4 so the front end clips and flags
+       it, and with four band 1 reference samples at the corners of the I/Q
+       range (±30,000 ± 30,000j), where the basis products saturate
+     - one, 3 blocks
+
+Estimates that compare coefficients use a PIVOT_FLOOR of 0x10. The cubic
+basis terms lie far below R11, so the reset value 0x100 flags many carrier
+bins. At 0x10 only the in-band bins without carriers are flagged. The
+generator prints, for each estimate, how many bins are ill-conditioned, out
+of band, and solved with a residual clamped at zero. Three-block estimates
+fit three unknowns exactly, so they give many clamped residuals (E9).
+
+The committed vectors take about 320 kB. ``python3 tests/gen_cases.py``
+rewrites them all, and it must be run again whenever a unit model changes.
+
+Framing blocks
+==============
+
+The capture window's opening time is internal to the design, so the bench
+frames blocks so that the window's timing can't matter. It sends each block
+as a burst: one capture beat without a reference, then the block's 256 paired
+beats, a capture beat every other cycle. Each reference beat is sent
+REF_DELAY cycles ahead of its capture beat, so the delayed reference meets
+it. The first burst starts 100 core cycles after BUSY is seen, and bursts
+start 3,850 cycles apart, longer than the block period of 3,840. Every
+burst's first beat then finds the window open and drops the empty block, and
+the 256 paired beats that follow make exactly one block. The model therefore
+knows every accepted block and its order.
+
+By the interface rule every unpaired beat inside the window counts in
+DROPPED, so a clean estimate of N blocks reads DROPPED = N. In the ``gain``
+and ``tones`` runs, the last two estimates of ``conditioning``, the last of
+``ahb_delivery`` and both of ``reset_sweep``, one burst more follows the
+last block. The window must then stay shut, so the burst changes neither
+DROPPED nor the results. Two examples from
+the ``pairing`` run:
+
+* References sent one cycle late (REF_DELAY one more than the lead): the
+  leading beat, all 256 capture beats and all 256 reference beats are
+  unpaired, so one burst gives DROPPED = 513 and BLOCKS_DONE = 0.
+* Capture beat 100 left out of the second burst: its reference beat is
+  unpaired (one drop), beats 101 to 255 start a partial block, and the next
+  burst's leading beat drops that. Four bursts then give three blocks and
+  DROPPED = 5.
+
+Checks in every run
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Check
+   * - coefficient stream
+     - every beat taken equals the model's beat for its bin and position;
+       ``coef_tid`` is the PATH of the estimate that owns the packet;
+       ``coef_tlast`` only on beat 1,023; no beat while no packet is due;
+       a beat waiting on ``coef_tready`` keeps ``coef_tvalid``, data,
+       ``coef_tlast`` and ``coef_tid``; ``coef_tvalid`` is never unknown
+       after reset
+   * - AHB-Lite
+     - ERROR takes its two cycles; ``ahb_hreadyout`` is high when no
+       transfer is in its data phase; no transfer waits more than 200
+       cycles; outside the two reset runs no transfer waits more than 16
+       cycles
+   * - estimate end
+     - ``ahb_irq`` rises with DONE enabled, IRQ_STATUS holds DONE alone and
+       clears by writing 1, STATUS reads DONE without BUSY or ABORTED,
+       BLOCKS_DONE, DROPPED and CLIPPED match the framing
+   * - run end
+     - every packet that was due has arrived
+
+Runs
+====
+
+Sign-off runs the twelve entries below. On RTL they simulate about 610 us
+in all and take about 2.5 seconds together with Verilator 5.046, the
+longest being ``ahb_delivery`` (116 us), ``conditioning`` (97 us) and
+``workload`` (78 us). The build takes
+about 15 seconds on four cores. Each estimate has 3 blocks unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Plusargs
+     - What the run does
+     - Review findings
+   * - ``+test=workload +seed=1``
+     - 8-block estimate at full rate with both bands active and
+       ``coef_tready`` high 70 % of cycles. While it runs, STATUS and
+       BLOCKS_DONE are read in a loop and every bin already streamed is read
+       back over AHB. The rest are read after done, so every result word is
+       checked on the stream and over AHB. Prints the throughput figure and
+       gives the activity for power.
+     - B3, S4, O3 (figure)
+   * - ``+test=gain +seed=2 +fabric_ps=2510``
+     - capture at 1.5 times the references' level, coefficients against the
+       model, with 24 solved bins whose residual clamps at zero
+     - O1, E9
+   * - ``+test=conditioning +seed=3``
+     - halfword, unaligned and unmapped accesses get ERROR; START with
+       BLOCKS 2, BLOCKS 17 and FFT_SHIFT 9 is refused with REFUSED and the
+       interrupt, and nothing starts; band 2 idle, so every in-band bin has
+       a zero pivot and the ill-conditioned flag; START while BUSY is
+       refused, the running estimate is unharmed and ``ahb_irq`` stays low
+       with REFUSED not enabled; a high PIVOT_FLOOR flags part of the bins;
+       last, a 16-block estimate
+     - O2
+   * - ``+test=bands +seed=4 +fabric_ps=2490 +jitter_ps=25``
+     - two estimates back to back, the second started as soon as the first
+       is done, with narrower band ranges: bins that left the bands read
+       zero with the out-of-band flag, on the stream and over AHB
+     - O4
+   * - ``+test=tones +seed=5``
+     - one tone per spectra lane, the whole packet and the four tone bins
+       over AHB against the model
+     - O5
+   * - ``+test=pairing +seed=6 +fabric_offset_ps=1100``
+     - references one cycle late, then ABORT; REF_DELAY one less, and a
+       capture beat lost in the middle of a block
+     - E3
+   * - ``+test=stall +seed=7 +jitter_ps=40``
+     - the first packet held at beat 200: a burst of 32 pipelined result
+       reads completes in time while the beat stays; START of a second
+       estimate whose results must wait (the held results still read
+       back); release, and the two packets go out whole, each with its own
+       ``coef_tid``; the second packet held at beat 100 while a third
+       estimate is started and aborted, which leaves that packet untouched;
+       a fourth estimate started right after that abort, while the front
+       end winds down, runs correctly
+     - E5, S3
+   * - ``+test=abort +seed=8 +fabric_ps=2513``
+     - CONFIG, BAND1, BAND2 and PIVOT_FLOOR rewritten while BUSY: the
+       registers read the new values and the estimate keeps its locked
+       copy. The next START takes the new values and is aborted at beat
+       120 with ``coef_tready`` toggling: the packet ends with the closing
+       beat, ABORTED and its interrupt are set, nothing follows. ABORT
+       while idle sets nothing.
+     - E6, E7
+   * - ``+test=ahb_delivery +seed=9``
+     - DELIVERY set: no packet, HELD after done, every result word read
+       over AHB; the next estimate's results wait (no beat, old results
+       intact) until RELEASE clears HELD. Then an estimate in AHB delivery
+       is aborted in the middle of its solve, which leaves HELD clear, and
+       the next estimate runs without RELEASE.
+     - S2
+   * - ``+test=resets +seed=10 +jitter_ps=30``
+     - see Resets
+     - E2, and the requirements' reset cases
+   * - ``+test=reset_sweep +seed=11 +fabric_ps=2493``
+     - see Resets
+     - the requirements' reset cases
+   * - ``+test=clipped +seed=12``
+     - one block with clipped samples: CLIPPED reads 1 and the results
+       match the model with that block used. After each burst, while the
+       buffer is busy and the capture window shut, and again after the
+       estimate, 400 cycles of random beats change no count and no result.
+     - E4 (base counts)
+
+Throughput figure
+=================
+
+The ``workload`` run prints ``FIGURE estimate_cycles N``, which sign-off
+reports as ``bench_estimate_cycles``. N is the number of ``core_clk`` rising
+edges from the leading beat of the estimate's first burst to the moment the
+bench first samples ``ahb_irq`` high, with the DONE and ABORTED interrupts
+enabled.
+The bench samples ``ahb_irq`` 50 ps after every falling ``fabric_clk`` edge.
+The figure therefore includes the bursts' spacing of 3,850 cycles rather
+than the design's 3,840, and the DONE event's path through the crossing and
+the interrupt register, a few ``fabric_clk`` cycles. The specification's
+goal is at most 35,000.
+
+Resets
+======
+
+Both reset runs begin from a random state: random AHB reads and writes of
+CONTROL (START, ABORT and RELEASE included), the configuration and interrupt
+registers, DROPPED and a result word, random beats on both input streams and
+random ``coef_tready``, then both resets together, each
+for exactly its minimum length (24 ``core_clk`` and 8 ``fabric_clk``
+cycles). Every fabric reset in the bench ends with a write and a read of
+IRQ_ENABLE whose address phases meet the first and second rising edges at
+which ``fabric_rst_n`` is high. Both must complete OKAY and the read must
+return the written value.
+
+The ``resets`` run then takes each reset alone in the middle of traffic,
+at its minimum length except where a check needs the core held in reset:
+
+* core reset during the capture of the second block: BUSY and HELD clear;
+* core reset while the packet streams, at beat 400: ``coef_tvalid`` is low
+  from the second core edge of the reset, the packet ends without
+  ``coef_tlast``, BUSY and HELD clear, and the bins already streamed still
+  read back over AHB;
+* core reset held while CORE_RESET reads 1: DROPPED and result reads and
+  START get ERROR, ABORT and RELEASE get OKAY, fabric registers answer,
+  and a result read in the first
+  fabric cycle after the release gets ERROR or the word that a clean read
+  gives afterwards;
+* fabric reset while a BLOCKS_DONE read waits: the registers return to
+  their reset values, BUSY reads 1 again, and the estimate ends with DONE
+  and a correct packet;
+* fabric reset one cycle after a START write: STATUS is consistent and an
+  estimate that started can be aborted.
+
+The ``reset_sweep`` run first completes an estimate, so that the result
+macros hold known words. It then asserts one reset at every cycle of a
+transfer between the clocks: the fabric reset at fabric cycles 0 to 13 and
+the core reset at core cycles 0 to 35 counted from the address phase, once
+for a START and once for a result read. After each point the bench expects:
+
+* a result read that completed OKAY carries the word that a clean read
+  gives afterwards;
+* after a core reset, BUSY and HELD are clear once CORE_RESET reads 0;
+* after a fabric reset, an estimate that is BUSY can be aborted;
+* another result read returns the model's word, and START, a DROPPED read
+  of 0 and ABORT all work.
+
+The sweep ends with a full estimate.
+
+Reading of the documents
+------------------------
+
+The bench holds the design to the reading below where the interface
+document alone leaves a choice open. All but the second follow the
+specification's control section.
+
+* The closing beat of an aborted packet is 0x00000800_00000000 with
+  ``coef_tlast`` high. Every beat before it must match the model.
+* A core reset leaves the result macros as they are, so results written
+  before the reset still read back.
+* A START whose write completed before a core reset is lost with the
+  estimate, and BUSY reads 0 after the reset.
+* A fabric reset during a START may or may not start the estimate, but
+  STATUS must show which, and ABORT must end it.
+* BUSY reads 1 within 20 STATUS reads after a START.
+
+What is not checked
+===================
+
+* The clip-drop revision's behaviour. The base runs only check that
+  CLIPPED counts the block and that the block is still used.
+* Scan, ``test_mode`` and leaving it, which belong to the scan shift
+  simulation.
+* Saturation of DROPPED and CLIPPED at 65,535, which no run reaches.
+* Block counts other than 3, 8 and 16. FFT_SHIFT takes only the values 5
+  to 7 and REF_DELAY only 1 to 6, while PATH takes all eight values.
+* An abort in AHB delivery, and a CONTROL write that carries several
+  commands at once.
+* The results' numerical accuracy. The bench checks bit equality with the
+  model, whose error budget is in the specification.
