@@ -146,8 +146,10 @@ file fails the run before any design check.
        with narrow ranges 24 to 48 and 186 to 214; 3: 16 blocks, each block
        twice in turn, with the ranges of 0
    * - ``capture_gain``
-     - 3 with the references at -13 dBFS, ``g`` = 1.5
-     - one, 3 blocks
+     - 3 with the references at -13 dBFS, ``g`` = 1.5; 3 constant blocks
+       whose capture is j times the self-modulation product
+     - 0: the first 3 blocks; 1: the constant blocks, with FFT_SHIFT 8 and
+       the two halves as bands
    * - ``band_idle``
      - 3 with band 2 silent, 3 of both bands
      - the idle blocks at the default floor; the others at the lowest power
@@ -170,7 +172,20 @@ generator prints, for each estimate, how many bins are ill-conditioned, out
 of band, and solved with a residual clamped at zero. Three-block estimates
 fit three unknowns exactly, so they give many clamped residuals (E9).
 
-The committed vectors take about 320 kB. ``python3 tests/gen_cases.py``
+The constant blocks of ``capture_gain`` aim at the solver's operand limit
+of 2^23 − 1. Their band 1 reference sits outside the circle of radius 2^15
+(for example 27,000 + 21,000j), where the self-modulation product outgrows
+x1, and the capture is j times that product. In bin 0 of band 1 this makes
+R22, Py and the imaginary part of c2 equal and the largest terms of the
+record, so all three normalise to the same operand. At FFT_SHIFT 8 bin 0 of
+a constant block is its sample, which lets the generator step the first
+block's Q component until that operand lies within the 512 codes below the
+limit. It then confirms with the model that clamping those codes to the
+limit would change bin 0's results. The current vectors reach 0x7FFF1D, and
+bin 0 solves to SELF = 0x00400489j, close to j. Every other bin is zero and
+flagged ill-conditioned.
+
+The committed vectors take about 360 kB. ``python3 tests/gen_cases.py``
 rewrites them all, and it must be run again whenever a unit model changes.
 
 Framing blocks
@@ -233,8 +248,8 @@ Checks in every run
 Runs
 ====
 
-Sign-off runs the twelve entries below. On RTL they simulate about 610 us
-in all and take about 2.5 seconds together with Verilator 5.046, the
+Sign-off runs the twelve entries below. On RTL they simulate about 620 us
+in all and take about 2.3 seconds together with Verilator 5.046, the
 longest being ``ahb_delivery`` (116 us), ``conditioning`` (97 us) and
 ``workload`` (78 us). The build takes
 about 15 seconds on four cores. Each estimate has 3 blocks unless stated.
@@ -256,7 +271,9 @@ about 15 seconds on four cores. Each estimate has 3 blocks unless stated.
      - B3, S4, O3 (figure)
    * - ``+test=gain +seed=2 +fabric_ps=2510``
      - capture at 1.5 times the references' level, coefficients against the
-       model, with 24 solved bins whose residual clamps at zero
+       model, with 24 solved bins whose residual clamps at zero; then the
+       constant blocks, whose bin 0 has its operands just below the limit,
+       on the stream and over AHB
      - O1, E9
    * - ``+test=conditioning +seed=3``
      - halfword, unaligned and unmapped accesses get ERROR; START with
@@ -313,9 +330,11 @@ about 15 seconds on four cores. Each estimate has 3 blocks unless stated.
      - the requirements' reset cases
    * - ``+test=clipped +seed=12``
      - one block with clipped samples: CLIPPED reads 1 and the results
-       match the model with that block used. After each burst, while the
-       buffer is busy and the capture window shut, and again after the
-       estimate, 400 cycles of random beats change no count and no result.
+       match the model with that block used. Each burst ends with a random
+       paired beat in the cycle after the block's last beat, just after the
+       window closes. Then, while the buffer is busy and the capture window
+       shut, and again after the estimate, 400 cycles of random beats
+       change no count and no result.
      - E4 (base counts)
 
 Throughput figure
@@ -358,6 +377,12 @@ at its minimum length except where a check needs the core held in reset:
   and a result read in the first
   fabric cycle after the release gets ERROR or the word that a clean read
   gives afterwards;
+* release timing: eight core resets of 24 to 31 cycles, each released while
+  STATUS is read in every fabric cycle, and every read must show
+  CORE_RESET as the release rule below predicts. A release tells the first
+  core edge after it from the second only when a fabric edge falls between
+  them, and the run fails unless one of the eight does (five do at seed
+  10);
 * fabric reset while a BLOCKS_DONE read waits: the registers return to
   their reset values, BUSY reads 1 again, and the estimate ends with DONE
   and a correct packet;
@@ -383,8 +408,9 @@ Reading of the documents
 ------------------------
 
 The bench holds the design to the reading below where the interface
-document alone leaves a choice open. All but the second follow the
-specification's control section.
+document alone leaves a choice open. The second is our own, the last
+follows the specification's front datapath section, and the others its
+control section.
 
 * The closing beat of an aborted packet is 0x00000800_00000000 with
   ``coef_tlast`` high. Every beat before it must match the model.
@@ -395,6 +421,56 @@ specification's control section.
 * A fabric reset during a START may or may not start the estimate, but
   STATUS must show which, and ABORT must end it.
 * BUSY reads 1 within 20 STATUS reads after a START.
+* The core leaves reset on the second rising ``core_clk`` edge after
+  ``core_rst_n`` rises, and STATUS.CORE_RESET is the fabric's two-flop
+  synchroniser of that level with no further register. A STATUS read whose
+  data phase ends at or before the second rising ``fabric_clk`` edge after
+  that core edge reads CORE_RESET 1, and every later read 0. The interface
+  document only bounds this at 2 Tc + 3 Tf, so the exact edge is our
+  reading of the reset synchroniser and crossing.
+* Beats may arrive in any cycle. Outside the capture window they are
+  ignored whatever their spacing, so no beat reaches the buffer while the
+  window is shut, even a paired one in the cycle after a block's last
+  beat. A beat every other cycle is the stream's full rate, not a rule that
+  the design relies on.
+
+Mutation results
+================
+
+Sign-off's mutant check (``signoff run signoff/chakwal_dea.toml --only
+lock,design,bench,coverage,mutants``) catches 28 of the 30 mutants drawn
+over all modules and 19 of the 20 drawn in control logic, against bars of
+26 and 14. The three survivors change nothing that the ports can show, so
+no test can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - Test enable of the FFT's clock gate inverted, so the gate is always
+       open in functional mode
+     - The job counter and the delay-line macros advance only while the FFT
+       is active. The flop delay lines do shift on every edge, but a valid
+       output only combines samples of its own group, which the same pass
+       wrote, and the spectra writer takes the FFT's output only with
+       ``out_valid``. A free-running FFT clock costs power and nothing else.
+   * - Input unit, basis generator and FFT left out of the sequencer's
+       ``units_active``
+     - An abort reaches these units on the edge at which BUSY falls, and
+       each drops ``active`` on that edge. A normal estimate ends long after
+       the front end has finished its last block. While BUSY is low these
+       units are therefore never active, and the START condition reads the
+       same.
+   * - Crossing's response register loaded whenever the acknowledge is
+       seen, not only in the request state
+     - The core's held word cannot change from the acknowledge until the
+       fabric has seen it fall, and the next core read loads the register
+       again before its data reaches ``ahb_hrdata``.
+
+For the last two we ran all twelve runs once on a copy of the RTL with
+temporary assertions for these conditions, and neither fired. The copy is
+not kept.
 
 What is not checked
 ===================
@@ -405,8 +481,7 @@ What is not checked
   simulation.
 * Saturation of DROPPED and CLIPPED at 65,535, which no run reaches.
 * Block counts other than 3, 8 and 16. FFT_SHIFT takes only the values 5
-  to 7 and REF_DELAY only 1 to 6, while PATH takes all eight values.
-* An abort in AHB delivery, and a CONTROL write that carries several
-  commands at once.
+  to 8 and REF_DELAY only 1 to 6, while PATH takes all eight values.
+* A CONTROL write that carries several commands at once.
 * The results' numerical accuracy. The bench checks bit equality with the
   model, whose error budget is in the specification.
