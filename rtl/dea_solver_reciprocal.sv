@@ -4,7 +4,8 @@
 // the unit returns the mantissa m = 1/f in Q1.22 together with s, so that
 // 1/d = m * 2^s. A 64-entry table gives about 7 bits, and two Newton steps
 // y' = y * (2 - f * y) bring that to within 2 LSB of Q1.22. The unit takes a
-// new pivot every cycle and returns it six cycles later.
+// new pivot every cycle. Its last stage ends in the lanes' own mantissa
+// registers, which take it six cycles after the pivot.
 module dea_solver_reciprocal #(
   parameter int TAG_WIDTH = 2
 ) (
@@ -68,7 +69,9 @@ module dea_solver_reciprocal #(
 
   // stage 2: seed table
   logic [8:0] seed_value;
+  logic [21:0] base_value;
   logic [8:0] seed_q;
+  logic [21:0] base_q;
   logic [22:0] fraction2_q;
 
   always_comb begin
@@ -141,21 +144,95 @@ module dea_solver_reciprocal #(
     endcase
   end
 
+  // The top seven bits of f >> 10 are 1 and the table index, so their share
+  // of the product f[22:10] * y0 is a constant per entry. This table holds
+  // 2^22 minus that share, which leaves a 6 x 9 multiply for stage 3.
+  always_comb begin
+    case (fraction_q[21:16])
+      6'd0: base_value = 22'd2113536;
+      6'd1: base_value = 22'd2114304;
+      6'd2: base_value = 22'd2111872;
+      6'd3: base_value = 22'd2114624;
+      6'd4: base_value = 22'd2114048;
+      6'd5: base_value = 22'd2114368;
+      6'd6: base_value = 22'd2111104;
+      6'd7: base_value = 22'd2113152;
+      6'd8: base_value = 22'd2111488;
+      6'd9: base_value = 22'd2110592;
+      6'd10: base_value = 22'd2110464;
+      6'd11: base_value = 22'd2111104;
+      6'd12: base_value = 22'd2112512;
+      6'd13: base_value = 22'd2109760;
+      6'd14: base_value = 22'd2112640;
+      6'd15: base_value = 22'd2111232;
+      6'd16: base_value = 22'd2110464;
+      6'd17: base_value = 22'd2110336;
+      6'd18: base_value = 22'd2110848;
+      6'd19: base_value = 22'd2112000;
+      6'd20: base_value = 22'd2108416;
+      6'd21: base_value = 22'd2110784;
+      6'd22: base_value = 22'd2108288;
+      6'd23: base_value = 22'd2111872;
+      6'd24: base_value = 22'd2110464;
+      6'd25: base_value = 22'd2109568;
+      6'd26: base_value = 22'd2109184;
+      6'd27: base_value = 22'd2109312;
+      6'd28: base_value = 22'd2109952;
+      6'd29: base_value = 22'd2111104;
+      6'd30: base_value = 22'd2106752;
+      6'd31: base_value = 22'd2108864;
+      6'd32: base_value = 22'd2105344;
+      6'd33: base_value = 22'd2108416;
+      6'd34: base_value = 22'd2105728;
+      6'd35: base_value = 22'd2109760;
+      6'd36: base_value = 22'd2107904;
+      6'd37: base_value = 22'd2106432;
+      6'd38: base_value = 22'd2105344;
+      6'd39: base_value = 22'd2104640;
+      6'd40: base_value = 22'd2104320;
+      6'd41: base_value = 22'd2104384;
+      6'd42: base_value = 22'd2104832;
+      6'd43: base_value = 22'd2105664;
+      6'd44: base_value = 22'd2106880;
+      6'd45: base_value = 22'd2108480;
+      6'd46: base_value = 22'd2103424;
+      6'd47: base_value = 22'd2105728;
+      6'd48: base_value = 22'd2108416;
+      6'd49: base_value = 22'd2104256;
+      6'd50: base_value = 22'd2107648;
+      6'd51: base_value = 22'd2104064;
+      6'd52: base_value = 22'd2108160;
+      6'd53: base_value = 22'd2105152;
+      6'd54: base_value = 22'd2102400;
+      6'd55: base_value = 22'd2107520;
+      6'd56: base_value = 22'd2105344;
+      6'd57: base_value = 22'd2103424;
+      6'd58: base_value = 22'd2109568;
+      6'd59: base_value = 22'd2108224;
+      6'd60: base_value = 22'd2107136;
+      6'd61: base_value = 22'd2106304;
+      6'd62: base_value = 22'd2105728;
+      6'd63: base_value = 22'd2105408;
+      default: base_value = 22'd2102400;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     seed_q <= seed_value;
+    base_q <= base_value;
     fraction2_q <= fraction_q;
   end
 
   // stage 3: first error term, 2 - f * y0 in Q1.21
-  logic [21:0] seed_product;
+  logic [14:0] seed_product;
   logic [21:0] error0_q;
   logic [8:0] seed3_q;
   logic [22:0] fraction3_q;
 
-  assign seed_product = fraction2_q[22:10] * seed_q;
+  assign seed_product = fraction2_q[15:10] * seed_q;
 
   always_ff @(posedge clk) begin
-    error0_q <= 22'(23'h400000 - {1'b0, seed_product});
+    error0_q <= base_q - 22'(seed_product);
     seed3_q <= seed_q;
     fraction3_q <= fraction2_q;
   end
@@ -186,21 +263,29 @@ module dea_solver_reciprocal #(
     estimate5_q <= estimate_q;
   end
 
-  // stage 6: mantissa in Q1.22, clamped below 2.0
-  logic signed [32:0] correction;
-  logic [24:0] mantissa_sum;
-  logic [23:0] mantissa_q;
-
-  assign correction = signed'({1'b0, estimate5_q}) * error1_q;
-  assign mantissa_sum = 25'({estimate5_q, 8'd0}) + 25'(correction >>> 17);
+  // stage 6: correction partial products, error term split at bit 8
+  logic [23:0] correction_low_q;
+  logic signed [24:0] correction_high_q;
+  logic [15:0] estimate6_q;
 
   always_ff @(posedge clk) begin
-    mantissa_q <= (mantissa_sum > 25'h7FFFFF) ? 24'h7FFFFF : mantissa_sum[23:0];
+    correction_low_q <= estimate5_q * error1_q[7:0];
+    correction_high_q <= signed'({1'b0, estimate5_q}) * signed'(error1_q[15:8]);
+    estimate6_q <= estimate5_q;
   end
+
+  // stage 7: mantissa in Q1.22, clamped below 2.0
+  // The estimate enters at bit 25, so one shift of the whole sum gives
+  // (y1 << 8) + (correction >> 17) with the same rounding.
+  logic signed [41:0] mantissa_full;
+  logic [24:0] mantissa_sum;
+
+  assign mantissa_full = signed'({1'b0, estimate6_q, 25'd0}) + (42'(correction_high_q) <<< 8) + 42'(signed'({1'b0, correction_low_q}));
+  assign mantissa_sum = 25'(mantissa_full >>> 17);
 
   assign out_valid = valid_q[STAGES-1];
   assign out_tag = tag_q[STAGES-1];
-  assign mantissa = mantissa_q;
+  assign mantissa = (mantissa_sum > 25'h7FFFFF) ? 24'h7FFFFF : mantissa_sum[23:0];
   assign shift = shift_q[STAGES-1];
 
 endmodule

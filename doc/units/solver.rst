@@ -169,10 +169,19 @@ m ≈ 2^45 / f, so that 1/d = m·2^s in the Q1.22 sense. In integers:
 
 Over all 2^22 values of f, m is within 1.68 LSB of 2^45 / f, a relative error
 of 4·10⁻⁷. One Newton step would need a seed of about 11 bits, a table of
-about 2,048 entries, for the same precision. The unit has six
-stages (normalise, table, e0, y1, e1, m), so a lane issues a pivot in cycle t
-and holds its reciprocal from cycle t + 7, within the 8 cycles that the
-architecture allows.
+about 2,048 entries, for the same precision.
+
+The unit has seven stages: normalise, table, e0, y1, e1, the partial products
+of y1·e1, and m. The last stage has no register of its own and ends in the
+lane's mantissa register, so a lane issues a pivot in cycle t and holds its
+reciprocal from cycle t + 7, within the 8 cycles that the architecture
+allows. Two steps are rearranged to shorten the logic, with the same results:
+
+* The top seven bits of f >> 10 are 1 and the table index i, so a second
+  64-entry table holds ``2^22 − T[i]·(4096 + 64·i)`` and e0 needs only the
+  6 x 9 product ``f[15:10]·y0``.
+* y1·e1 is formed as two products, split at bit 8 of e1, and m is
+  ``((y1 << 25) + y1·e1) >> 17``, which rounds exactly as step 3.
 
 Factorisation and substitution
 ------------------------------
