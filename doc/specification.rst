@@ -401,7 +401,7 @@ written, with ``F`` the front-end fill:
 
 ``512 + 7 × 3,840 + 1,792 + F + 4,096 + solver latency``
 
-which is 33,564 cycles plus the solver's latency for ``F`` = 284 (front end
+which is 33,574 cycles plus the solver's latency for ``F`` = 294 (front end
 section). The specification's goal is
 ``bench_estimate_cycles`` at most 35,000 with two solver lanes.
 

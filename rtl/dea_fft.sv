@@ -1,9 +1,10 @@
 // 256-point radix-2^2 single-path delay feedback FFT, one sample a cycle.
 // Four stage pairs (feedback delays 128/64 in the two-port macros, 32 to 1 in
-// flops) with a twiddle multiplier after the first three. Every stage takes
-// its control from one job counter that starts at the first sample, and the
-// output tags come from the same counter, so the pipeline never stalls and
-// flushes the last pass by running on for one latency after the input ends.
+// flops) with a twiddle multiplier after the first three. Every stage
+// registers its own control bits from one job counter that starts at the first
+// sample, and the output tags come from the same counter, so the pipeline never
+// stalls and flushes the last pass by running on for one latency after the
+// input ends.
 module dea_fft (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,22 +21,25 @@ module dea_fft (
 );
 
   // Offsets of each stage input behind the job counter. A delay stage adds
-  // its delay plus one and a twiddle multiplier three. OFFSET_OUT is the output
-  // register's own offset, one past the shift stage's input.
+  // its delay plus one, a stage with the -j rotation one more for its operand
+  // register, and a twiddle multiplier TWIDDLE_CYCLES. OFFSET_OUT is the
+  // output register's own offset, one past the shift stage's input.
+  localparam int TWIDDLE_CYCLES = 5;
   localparam int OFFSET_S2 = 129;
-  localparam int OFFSET_T1 = OFFSET_S2 + 65;
-  localparam int OFFSET_S3 = OFFSET_T1 + 3;
+  localparam int OFFSET_T1 = OFFSET_S2 + 66;
+  localparam int OFFSET_S3 = OFFSET_T1 + TWIDDLE_CYCLES;
   localparam int OFFSET_S4 = OFFSET_S3 + 33;
-  localparam int OFFSET_T2 = OFFSET_S4 + 17;
-  localparam int OFFSET_S5 = OFFSET_T2 + 3;
+  localparam int OFFSET_T2 = OFFSET_S4 + 18;
+  localparam int OFFSET_S5 = OFFSET_T2 + TWIDDLE_CYCLES;
   localparam int OFFSET_S6 = OFFSET_S5 + 9;
-  localparam int OFFSET_T3 = OFFSET_S6 + 5;
-  localparam int OFFSET_S7 = OFFSET_T3 + 3;
+  localparam int OFFSET_T3 = OFFSET_S6 + 6;
+  localparam int OFFSET_S7 = OFFSET_T3 + TWIDDLE_CYCLES;
   localparam int OFFSET_S8 = OFFSET_S7 + 3;
-  localparam int OFFSET_OUT = OFFSET_S8 + 3;
+  localparam int OFFSET_OUT = OFFSET_S8 + 4;
 
   // job counter and pass bookkeeping
   logic [11:0] tick;
+  logic [11:0] tick_next;
   logic [2:0]  passes_in;
   logic [2:0]  stream_tag [4];
   logic        pass_start;
@@ -60,6 +64,21 @@ module dea_fft (
       if (pass_start) begin
         passes_in <= passes_in + 3'd1;
       end
+    end
+  end
+
+  // The stage control registers load the counter's next value. The unit clock
+  // stops while the FFT is idle, so a value taken one cycle ahead by adding
+  // one would be stale at the first sample after an abort. The twiddle ROMs
+  // do add one, because no sample of a pass reaches them in the first 195
+  // cycles of a job.
+  always_comb begin
+    if (!rst_n || abort || last_out) begin
+      tick_next = '0;
+    end else if (in_valid || active) begin
+      tick_next = tick + 12'd1;
+    end else begin
+      tick_next = tick;
     end
   end
 
@@ -114,20 +133,20 @@ module dea_fft (
     .AW     (7),
     .ROTATE (1'b0)
   ) u_stage1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (active),
-    .position    (tick[7:0]),
-    .x_re        (x0_re),
-    .x_im        (x0_im),
-    .y_re        (x1_re),
-    .y_im        (x1_im),
-    .ram_wr_en   (d128_wr_en),
-    .ram_wr_addr (d128_wr_addr),
-    .ram_wr_data (d128_wr_data),
-    .ram_rd_en   (d128_rd_en),
-    .ram_rd_addr (d128_rd_addr),
-    .ram_rd_data (d128_rd_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (active),
+    .position_next (tick_next[7:0]),
+    .x_re          (x0_re),
+    .x_im          (x0_im),
+    .y_re          (x1_re),
+    .y_im          (x1_im),
+    .ram_wr_en     (d128_wr_en),
+    .ram_wr_addr   (d128_wr_addr),
+    .ram_wr_data   (d128_wr_data),
+    .ram_rd_en     (d128_rd_en),
+    .ram_rd_addr   (d128_rd_addr),
+    .ram_rd_data   (d128_rd_data)
   );
 
   dea_ram_2p_128x64 u_delay128 (
@@ -145,20 +164,20 @@ module dea_fft (
     .AW     (6),
     .ROTATE (1'b1)
   ) u_stage2 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (active),
-    .position    (tick[7:0] - 8'(OFFSET_S2)),
-    .x_re        (x1_re),
-    .x_im        (x1_im),
-    .y_re        (x2_re),
-    .y_im        (x2_im),
-    .ram_wr_en   (d64_wr_en),
-    .ram_wr_addr (d64_wr_addr),
-    .ram_wr_data (d64_wr_data),
-    .ram_rd_en   (d64_rd_en),
-    .ram_rd_addr (d64_rd_addr),
-    .ram_rd_data (d64_rd_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (active),
+    .position_next (tick_next[7:0] - 8'(OFFSET_S2)),
+    .x_re          (x1_re),
+    .x_im          (x1_im),
+    .y_re          (x2_re),
+    .y_im          (x2_im),
+    .ram_wr_en     (d64_wr_en),
+    .ram_wr_addr   (d64_wr_addr),
+    .ram_wr_data   (d64_wr_data),
+    .ram_rd_en     (d64_rd_en),
+    .ram_rd_addr   (d64_rd_addr),
+    .ram_rd_data   (d64_rd_data)
   );
 
   dea_ram_2p_64x64 u_delay64 (
@@ -197,12 +216,12 @@ module dea_fft (
     .DELAY  (32),
     .ROTATE (1'b0)
   ) u_stage3 (
-    .clk      (clk),
-    .position (tick[7:0] - 8'(OFFSET_S3)),
-    .x_re     (t1_re),
-    .x_im     (t1_im),
-    .y_re     (x3_re),
-    .y_im     (x3_im)
+    .clk           (clk),
+    .position_next (tick_next[7:0] - 8'(OFFSET_S3)),
+    .x_re          (t1_re),
+    .x_im          (t1_im),
+    .y_re          (x3_re),
+    .y_im          (x3_im)
   );
 
   dea_fft_stage_reg #(
@@ -210,12 +229,12 @@ module dea_fft (
     .DELAY  (16),
     .ROTATE (1'b1)
   ) u_stage4 (
-    .clk      (clk),
-    .position (tick[7:0] - 8'(OFFSET_S4)),
-    .x_re     (x3_re),
-    .x_im     (x3_im),
-    .y_re     (x4_re),
-    .y_im     (x4_im)
+    .clk           (clk),
+    .position_next (tick_next[7:0] - 8'(OFFSET_S4)),
+    .x_re          (x3_re),
+    .x_im          (x3_im),
+    .y_re          (x4_re),
+    .y_im          (x4_im)
   );
 
   dea_fft_twiddle #(
@@ -244,12 +263,12 @@ module dea_fft (
     .DELAY  (8),
     .ROTATE (1'b0)
   ) u_stage5 (
-    .clk      (clk),
-    .position (tick[7:0] - 8'(OFFSET_S5)),
-    .x_re     (t2_re),
-    .x_im     (t2_im),
-    .y_re     (x5_re),
-    .y_im     (x5_im)
+    .clk           (clk),
+    .position_next (tick_next[7:0] - 8'(OFFSET_S5)),
+    .x_re          (t2_re),
+    .x_im          (t2_im),
+    .y_re          (x5_re),
+    .y_im          (x5_im)
   );
 
   dea_fft_stage_reg #(
@@ -257,12 +276,12 @@ module dea_fft (
     .DELAY  (4),
     .ROTATE (1'b1)
   ) u_stage6 (
-    .clk      (clk),
-    .position (tick[7:0] - 8'(OFFSET_S6)),
-    .x_re     (x5_re),
-    .x_im     (x5_im),
-    .y_re     (x6_re),
-    .y_im     (x6_im)
+    .clk           (clk),
+    .position_next (tick_next[7:0] - 8'(OFFSET_S6)),
+    .x_re          (x5_re),
+    .x_im          (x5_im),
+    .y_re          (x6_re),
+    .y_im          (x6_im)
   );
 
   dea_fft_twiddle #(
@@ -289,12 +308,12 @@ module dea_fft (
     .DELAY  (2),
     .ROTATE (1'b0)
   ) u_stage7 (
-    .clk      (clk),
-    .position (tick[7:0] - 8'(OFFSET_S7)),
-    .x_re     (t3_re),
-    .x_im     (t3_im),
-    .y_re     (x7_re),
-    .y_im     (x7_im)
+    .clk           (clk),
+    .position_next (tick_next[7:0] - 8'(OFFSET_S7)),
+    .x_re          (t3_re),
+    .x_im          (t3_im),
+    .y_re          (x7_re),
+    .y_im          (x7_im)
   );
 
   dea_fft_stage_reg #(
@@ -302,12 +321,12 @@ module dea_fft (
     .DELAY  (1),
     .ROTATE (1'b1)
   ) u_stage8 (
-    .clk      (clk),
-    .position (tick[7:0] - 8'(OFFSET_S8)),
-    .x_re     (x7_re),
-    .x_im     (x7_im),
-    .y_re     (x8_re),
-    .y_im     (x8_im)
+    .clk           (clk),
+    .position_next (tick_next[7:0] - 8'(OFFSET_S8)),
+    .x_re          (x7_re),
+    .x_im          (x7_im),
+    .y_re          (x8_re),
+    .y_im          (x8_im)
   );
 
   // output shift and saturation

@@ -7,7 +7,7 @@ module dea_fft_stage_ram #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 enable,
-  input  logic [7:0]           position,
+  input  logic [7:0]           position_next,
   input  logic signed [IW-1:0] x_re,
   input  logic signed [IW-1:0] x_im,
   output logic signed [IW:0]   y_re,
@@ -24,7 +24,8 @@ module dea_fft_stage_ram #(
   localparam int OW = IW + 1;
 
   logic               second;
-  logic               rotate;
+  logic signed [OW-1:0] a_re;
+  logic signed [OW-1:0] a_im;
   logic signed [OW-1:0] fb_re;
   logic signed [OW-1:0] fb_im;
   logic signed [OW-1:0] out_re;
@@ -32,19 +33,37 @@ module dea_fft_stage_ram #(
   logic signed [OW-1:0] next_re;
   logic signed [OW-1:0] next_im;
 
-  // stage control
-  assign second = (position & 8'(DELAY)) != 8'd0;
-  assign rotate = ROTATE && second && ((position & 8'(2 * DELAY)) != 8'd0);
+  // operands and stage control
+  if (ROTATE) begin : g_rotate
+    dea_fft_operand #(
+      .IW    (IW),
+      .DELAY (DELAY)
+    ) u_operand (
+      .clk           (clk),
+      .position_next (position_next),
+      .x_re          (x_re),
+      .x_im          (x_im),
+      .second        (second),
+      .a_re          (a_re),
+      .a_im          (a_im)
+    );
+  end else begin : g_direct
+    always_ff @(posedge clk) begin
+      second <= (position_next & 8'(DELAY)) != 8'd0;
+    end
+
+    assign a_re = {x_re[IW-1], x_re};
+    assign a_im = {x_im[IW-1], x_im};
+  end
 
   dea_fft_butterfly #(
     .IW (IW)
   ) u_butterfly (
-    .x_re    (x_re),
-    .x_im    (x_im),
+    .x_re    (a_re),
+    .x_im    (a_im),
     .fb_re   (fb_re),
     .fb_im   (fb_im),
     .second  (second),
-    .rotate  (rotate),
     .out_re  (out_re),
     .out_im  (out_im),
     .next_re (next_re),

@@ -1,9 +1,10 @@
 // Twiddle multiplier of one radix-2^2 stage pair, with a quarter-wave ROM.
-// The ROM is addressed two samples ahead of the data, so the coefficient is
-// registered when its sample arrives. Each 16-bit coefficient is split into a
-// signed high byte and an unsigned low byte, and the eight partial products
-// are registered. Two more stages add them, first in pairs of equal weight,
-// then the shifted high pair to the low pair.
+// The sample is registered on entry, and the ROM is addressed one sample ahead
+// of the input, so the coefficient and the sample are registered together.
+// Each 16-bit coefficient is cut into a signed 6-bit top piece and two
+// unsigned 5-bit pieces, and the twelve short partial products are
+// registered. Three more stages add them: pairs of equal weight, then the top
+// two pieces, then the rest.
 module dea_fft_twiddle #(
   parameter int W        = 19,
   parameter int WO       = 19,
@@ -18,7 +19,9 @@ module dea_fft_twiddle #(
 );
 
   localparam int MW = LOG_SIZE - 2;
-  localparam int PW = W + 9;
+  localparam int PW = W + 6;
+  localparam int QW = W + 7;
+  localparam int HW = W + 12;
   localparam int SW = W + 17;
 
   function automatic logic [14:0] cosine(input logic [6:0] index);
@@ -92,9 +95,9 @@ module dea_fft_twiddle #(
     endcase
   endfunction
 
-  logic [7:0]         ahead;
   logic               b1;
   logic               b2;
+  logic [7:0]         ahead;
   logic [MW-1:0]      m;
   logic [LOG_SIZE-1:0] exponent;
   logic [7:0]         angle;
@@ -106,11 +109,17 @@ module dea_fft_twiddle #(
   logic               sin_negate;
   logic signed [15:0] cos_value;
   logic signed [15:0] sin_value;
+  logic signed [15:0] wr_value;
+  logic signed [15:0] wi_value;
   logic signed [15:0] w_re;
   logic signed [15:0] w_im;
+  logic signed [15:0] w_re_copy_inverted;
+  logic signed [15:0] w_im_copy_inverted;
+  logic signed [15:0] w_re_copy;
+  logic signed [15:0] w_im_copy;
 
-  // exponent m*(b1 + 2*b2) of the sample two cycles ahead
-  assign ahead = position + 8'd2;
+  // exponent m*(b1 + 2*b2) of the sample one cycle ahead
+  assign ahead = position + 8'd1;
   assign b1 = ahead[LOG_SIZE-1];
   assign b2 = ahead[LOG_SIZE-2];
   assign m = ahead[MW-1:0];
@@ -136,61 +145,93 @@ module dea_fft_twiddle #(
   // coefficient register, wr = cos and wi = -sin
   assign cos_value = signed'({1'b0, cosine(cos_index)});
   assign sin_value = signed'({1'b0, cosine(sin_index)});
+  assign wr_value = cos_negate ? -cos_value : cos_value;
+  assign wi_value = sin_negate ? -sin_value : sin_value;
 
+  // The coefficient and the sample are each registered twice, the second copy
+  // inverted so that synthesis keeps it. Each copy drives half of the
+  // multipliers, which keeps the Booth sign nets short.
   always_ff @(posedge clk) begin
-    w_re <= cos_negate ? -cos_value : cos_value;
-    w_im <= sin_negate ? -sin_value : sin_value;
+    w_re <= wr_value;
+    w_im <= wi_value;
+    w_re_copy_inverted <= ~wr_value;
+    w_im_copy_inverted <= ~wi_value;
   end
 
-  // partial products
-  logic signed [7:0]    wr_high;
-  logic signed [8:0]    wr_low;
-  logic signed [7:0]    wi_high;
-  logic signed [8:0]    wi_low;
-  logic signed [PW-1:0] rr_high;
-  logic signed [PW-1:0] rr_low;
-  logic signed [PW-1:0] ii_high;
-  logic signed [PW-1:0] ii_low;
-  logic signed [PW-1:0] ri_high;
-  logic signed [PW-1:0] ri_low;
-  logic signed [PW-1:0] ir_high;
-  logic signed [PW-1:0] ir_low;
+  assign w_re_copy = ~w_re_copy_inverted;
+  assign w_im_copy = ~w_im_copy_inverted;
 
-  assign wr_high = w_re[15:8];
-  assign wr_low = signed'({1'b0, w_re[7:0]});
-  assign wi_high = w_im[15:8];
-  assign wi_low = signed'({1'b0, w_im[7:0]});
+  // sample copies
+  logic signed [W-1:0] sample_re;
+  logic signed [W-1:0] sample_im;
+  logic signed [W-1:0] sample_copy_re_inverted;
+  logic signed [W-1:0] sample_copy_im_inverted;
+  logic signed [W-1:0] sample_copy_re;
+  logic signed [W-1:0] sample_copy_im;
 
   always_ff @(posedge clk) begin
-    rr_high <= x_re * wr_high;
-    rr_low <= x_re * wr_low;
-    ii_high <= x_im * wi_high;
-    ii_low <= x_im * wi_low;
-    ri_high <= x_re * wi_high;
-    ri_low <= x_re * wi_low;
-    ir_high <= x_im * wr_high;
-    ir_low <= x_im * wr_low;
+    sample_re <= x_re;
+    sample_im <= x_im;
+    sample_copy_re_inverted <= ~x_re;
+    sample_copy_im_inverted <= ~x_im;
+  end
+
+  assign sample_copy_re = ~sample_copy_re_inverted;
+  assign sample_copy_im = ~sample_copy_im_inverted;
+
+  // partial products
+  function automatic logic signed [5:0] piece(input logic [15:0] word, input int index);
+    case (index)
+      2: piece = word[15:10];
+      1: piece = {1'b0, word[9:5]};
+      default: piece = {1'b0, word[4:0]};
+    endcase
+  endfunction
+
+  logic signed [PW-1:0] rr [3];
+  logic signed [PW-1:0] ii [3];
+  logic signed [PW-1:0] ri [3];
+  logic signed [PW-1:0] ir [3];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      rr[k] <= sample_re * piece(w_re, k);
+      ii[k] <= sample_im * piece(w_im, k);
+      ri[k] <= sample_copy_re * piece(w_im_copy, k);
+      ir[k] <= sample_copy_im * piece(w_re_copy, k);
+    end
   end
 
   // pairwise sums of equal weight
-  logic signed [PW:0] high_re;
-  logic signed [PW:0] high_im;
-  logic signed [PW:0] low_re;
-  logic signed [PW:0] low_im;
+  logic signed [QW-1:0] part_re [3];
+  logic signed [QW-1:0] part_im [3];
 
   always_ff @(posedge clk) begin
-    high_re <= (PW+1)'(rr_high) - (PW+1)'(ii_high);
-    high_im <= (PW+1)'(ri_high) + (PW+1)'(ir_high);
-    low_re <= (PW+1)'(rr_low) - (PW+1)'(ii_low);
-    low_im <= (PW+1)'(ri_low) + (PW+1)'(ir_low);
+    for (int k = 0; k < 3; k++) begin
+      part_re[k] <= QW'(rr[k]) - QW'(ii[k]);
+      part_im[k] <= QW'(ri[k]) + QW'(ir[k]);
+    end
+  end
+
+  // top two pieces
+  logic signed [HW-1:0] high_re;
+  logic signed [HW-1:0] high_im;
+  logic signed [QW-1:0] low_re;
+  logic signed [QW-1:0] low_im;
+
+  always_ff @(posedge clk) begin
+    high_re <= (HW'(part_re[2]) <<< 5) + HW'(part_re[1]);
+    high_im <= (HW'(part_im[2]) <<< 5) + HW'(part_im[1]);
+    low_re <= part_re[0];
+    low_im <= part_im[0];
   end
 
   // final sum and scale by 2^-14
   logic signed [SW-1:0] sum_re;
   logic signed [SW-1:0] sum_im;
 
-  assign sum_re = (SW'(high_re) <<< 8) + SW'(low_re);
-  assign sum_im = (SW'(high_im) <<< 8) + SW'(low_im);
+  assign sum_re = (SW'(high_re) <<< 5) + SW'(low_re);
+  assign sum_im = (SW'(high_im) <<< 5) + SW'(low_im);
 
   always_ff @(posedge clk) begin
     y_re <= WO'(sum_re >>> 14);

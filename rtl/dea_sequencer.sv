@@ -5,7 +5,7 @@
 // whether it counts towards the estimate, and the solve starts with the
 // accumulation of the last accepted block.
 module dea_sequencer #(
-  parameter int FRONT_FILL = 284
+  parameter int FRONT_FILL = 294
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -35,17 +35,17 @@ front-end fill ``F`` after its ``pass_start``, and the accumulator's last
 spectra read is in cycle 2,043 after slot 0 began, so the sequencer starts
 the passes once ``acc_slot`` reaches ``257 - floor(F/8)``. The first write
 then lands at least 2,056 cycles after slot 0 began. ``F`` is the sequencer
-parameter ``FRONT_FILL``, 281 cycles for the front-end RTL. The extra slot
+parameter ``FRONT_FILL``, 294 cycles for the front-end RTL. The extra slot
 lets the true fill be up to 14 cycles shorter than ``FRONT_FILL``. A shorter
 fill would make the writer meet the accumulator on the spectra macros'
 single port, which the top-level assertions report, so ``FRONT_FILL`` must
 follow the front end's fill whenever that changes. A value below the true
 fill only costs throughput.
 
-For example, with ``F`` = 281 the passes start at slot 222, that is 1,776
+For example, with ``F`` = 294 the passes start at slot 221, that is 1,768
 cycles into the accumulation, and the first spectra write follows at about
-cycle 2,058. The block period is then about 3,853 cycles: 1,792 for the
-passes, 281 for the fill, 1,776 of accumulation before slot 222 and a few
+cycle 2,063. The block period is then about 3,858 cycles: 1,792 for the
+passes, 294 for the fill, 1,768 of accumulation before slot 221 and a few
 cycles of handover. The extra slot costs an 8-block estimate about 60
 cycles.
 

@@ -163,9 +163,10 @@ butterfly stages in four pairs and a twiddle multiplier after each of the
 first three pairs. A stage with delay ``D`` stores the first ``D`` samples of
 each ``2D`` group, then emits ``fb + x`` and stores ``fb - x`` for the
 second ``D``, and emits the stored differences while the next group fills.
-The second stage of each pair folds the trivial rotation ``-j`` into its
-adders (``(re, im)`` becomes ``(im, -re)``) for the last quarter of each
-sub-block.
+The second stage of each pair applies the trivial rotation ``-j``
+(``(re, im)`` becomes ``(im, -re)``) to the last quarter of each sub-block.
+It does so in an operand register in front of its adders, which costs the
+stage one cycle but keeps the swap and the negation out of the adder's cycle.
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +188,13 @@ sub-block.
      - ``u_delay64`` (64x64 macro)
      - 17
      - 18
-     - 65
+     - 66
    * - twiddle, M = 256
      -
      -
      - 18
      - 19
-     - 3
+     - 5
    * - 3
      - 32
      - flops
@@ -205,13 +206,13 @@ sub-block.
      - flops
      - 20
      - 21
-     - 17
+     - 18
    * - twiddle, M = 64
      -
      -
      - 21
      - 21
-     - 3
+     - 5
    * - 5
      - 8
      - flops
@@ -223,13 +224,13 @@ sub-block.
      - flops
      - 22
      - 23
-     - 5
+     - 6
    * - twiddle, M = 16
      -
      -
      - 23
      - 23
-     - 3
+     - 5
    * - 7
      - 2
      - flops
@@ -241,7 +242,7 @@ sub-block.
      - flops
      - 24
      - 25
-     - 2
+     - 3
    * - shift and saturation
      -
      -
@@ -249,9 +250,10 @@ sub-block.
      - 16
      - 1
 
-A delay stage takes its delay plus one output register. The FFT therefore
-presents sample position ``n`` of a pass on ``out_data`` 273 cycles after the
-input sample ``n`` of the same pass was on ``in_data``.
+A delay stage takes its delay plus one output register, and one more cycle
+when it has the operand register. The FFT therefore presents sample position
+``n`` of a pass on ``out_data`` 283 cycles after the input sample ``n`` of the
+same pass was on ``in_data``.
 
 Word widths
 ~~~~~~~~~~~
@@ -309,14 +311,37 @@ For every ``(M, t)`` that the FFT uses, this gives exactly the
 ``round(16384*cos)`` and ``round(-16384*sin)`` of the "FFT arithmetic"
 section, which the model computes directly.
 
-The exponent is computed from the position two samples ahead and the
-coefficient is registered, so the coefficient and its sample meet at the
-partial-product stage. Each 16-bit coefficient is split into a signed high
-byte and an unsigned low byte, which gives eight partial products of the
-data width by 8 or 9 bits. They are registered, summed in pairs of equal
-weight (``ar*wr - ai*wi`` and ``ar*wi + ai*wr`` for each byte) and
-registered again, and the last stage adds the high pair shifted by 8 to the
-low pair and shifts right by 14.
+The sample is registered on entry and the exponent is computed from the
+position one sample ahead of the input, so the coefficient register and the
+sample register are loaded together. Both are kept in two copies, the second
+one inverted so that synthesis does not merge it, and each copy drives half
+of the multipliers. This keeps the Booth sign nets and the sample nets short
+after placement.
+
+Each 16-bit coefficient is cut into a signed top piece (bits 15 to 10) and
+two unsigned 5-bit pieces (bits 9 to 5 and 4 to 0), which gives twelve
+partial products of the data width by 6 bits. The short products keep each
+multiplier and its carry chain within one cycle. After the input register,
+four registered stages follow one another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - the twelve partial products
+   * - 2
+     - sums of equal weight, ``ar*wr - ai*wi`` and ``ar*wi + ai*wr`` for each
+       piece
+   * - 3
+     - the top piece shifted by 5 plus the middle piece, with the low piece
+       passed on
+   * - 4
+     - that sum shifted by 5 plus the low piece, shifted right by 14
+
+Every intermediate word is wide enough to hold its exact value, so the result
+is the same integer as a full-width product.
 
 Control and output
 ~~~~~~~~~~~~~~~~~~
@@ -328,6 +353,15 @@ that stage's fixed offset. The passes must therefore arrive back to back,
 starting at position 0, as the basis generator sends them. The stream tag of
 each pass is stored when the pass starts. After the last pass the FFT runs on
 until the pass has left, which is the flush, and then drops ``active``.
+
+Each stage registers its own select and rotate bits from the counter's next
+value, so no counter bit drives the butterfly multiplexers. The next value is
+taken from the counter's own update logic rather than by adding one, because
+the unit clock stops while the FFT is idle and a register loaded one cycle
+early would hold a stale position at the first sample after an abort. The
+twiddle ROMs do add one to the counter. Their stale first coefficient is
+harmless, because the first sample of a pass reaches the first multiplier
+195 cycles into the job.
 
 ``out_index`` is the position ``n`` within the pass, so ``out_data`` holds
 bin ``bitrev8(n)``. Each component is ``sat16(X >>> cfg_fft_shift)`` of the
@@ -352,14 +386,14 @@ Front-end fill
 
 We call ``F`` the number of cycles from ``pass_start`` to the first spectra
 write. It is the sum of the basis pipeline (7 cycles to ``smp_valid``), the
-FFT (273), the rest of the first group (3) and the write register (1):
+FFT (283), the rest of the first group (3) and the write register (1):
 
-``F = 284``
+``F = 294``
 
 So with ``pass_start`` in cycle ``P``, the spectra writes of stream ``s``
-group ``g`` go out in cycle ``P + 284 + 256*s + 4*g``, and ``spectra_done``
-is high in cycle ``P + 2073``. Stream 0 is complete in spectra macro 0 from
-cycle ``P + 537`` on. The sequencer starts the next block's passes ``F``
+group ``g`` go out in cycle ``P + 294 + 256*s + 4*g``, and ``spectra_done``
+is high in cycle ``P + 2083``. Stream 0 is complete in spectra macro 0 from
+cycle ``P + 547`` on. The sequencer starts the next block's passes ``F``
 cycles before the accumulator's last spectra read, so the first new write
 lands in the cycle after that read.
 
@@ -375,11 +409,11 @@ lands in the cycle after that read.
    * - ``smp_valid``
      - ``P+7`` to ``P+1798``
    * - FFT ``out_valid``
-     - ``P+280`` to ``P+2071``
+     - ``P+290`` to ``P+2081``
    * - spectra writes
-     - ``P+284`` to ``P+2072``, every fourth cycle
+     - ``P+294`` to ``P+2082``, every fourth cycle
    * - ``spectra_done``
-     - ``P+2073``
+     - ``P+2083``
 
 Error budget
 ------------
