@@ -5,7 +5,7 @@
 // spread phases of a 32-cycle round (every 32, 16 or 10.7 cycles overall).
 // Each lane factors R = L D L^H and substitutes with its own complex-MAC,
 // sharing one reciprocal unit for the pivots. Every bin, in band or not,
-// takes one slot, so results leave in bin order 51 cycles after their slot.
+// takes one slot, so results leave in bin order 60 cycles after their slot.
 module dea_solver #(
   parameter int LANES = 2
 ) (
@@ -32,10 +32,10 @@ module dea_solver #(
   output logic         solve_done
 );
 
-  // A bin's result is written 52 cycles after its slot, and a record waits
+  // A bin's result is written 61 cycles after its slot, and a record waits
   // at most one slot spacing for its slot.
   localparam int SPACING = (32 + LANES - 1) / LANES;
-  localparam int SLOT_TO_WRITE = 52;
+  localparam int SLOT_TO_WRITE = 61;
   localparam int BIN_LATENCY = SPACING + SLOT_TO_WRITE;
 
   function automatic int lane_offset(input int lane);

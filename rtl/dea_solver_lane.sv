@@ -1,10 +1,11 @@
 // One solver lane: a complex-MAC and the registers of its bins in flight
 //
 // A lane takes a new bin at phase 0 of its own 32-cycle round and runs the
-// fixed schedule below, which ends 51 cycles later, so two bins share the
+// fixed schedule below, which ends 60 cycles later, so two bins share the
 // lane at any time (the current one and the one before it, told apart by the
-// context bit). Registers read after phase 31 of their bin are kept once per
-// context; the rest are rewritten by the next bin only after their last read.
+// context bit). Registers read after cycle 32 of their bin are kept once per
+// context, and the rest are rewritten by the next bin only after their last
+// read.
 module dea_solver_lane #(
   parameter int LANE = 0,
   parameter int OFFSET = 0
@@ -50,10 +51,10 @@ module dea_solver_lane #(
 
   // schedule, in cycles from the bin's start
   localparam int T_PIVOT1 = 1;
-  localparam int T_PIVOT2 = 16;
-  localparam int T_PIVOT3 = 31;
+  localparam int T_PIVOT2 = 19;
+  localparam int T_PIVOT3 = 36;
   localparam int RECIP_LATENCY = 6;
-  localparam int T_OUT = 51;
+  localparam int T_OUT = 60;
 
   localparam logic [4:0] OP_NONE = 5'd0;
   localparam logic [4:0] OP_L21 = 5'd1;
@@ -89,42 +90,48 @@ module dea_solver_lane #(
     op = OP_NONE;
     op_late = 1'b0;
     case (phase)
-      5'd8: op = OP_L21;
-      5'd9: op = OP_L31;
-      5'd12: op = OP_D2;
-      5'd13: op = OP_Y1;
-      5'd16: op = OP_V32;
+      5'd9: op = OP_L21;
+      5'd10: op = OP_L31;
+      5'd14: op = OP_D2;
+      5'd15: op = OP_V32;
       5'd17: op = OP_Z2;
       5'd18: op = OP_D3A;
       5'd19: op = OP_Z3A;
-      5'd20: op = OP_RESA;
-      5'd23: op = OP_L32;
-      5'd24: op = OP_Y2;
-      5'd27: op = OP_D3;
-      5'd28: op = OP_Z3;
-      5'd29: op = OP_RESB;
-      // cycles 38 to 47 of the previous bin
-      5'd6: begin
-        op = OP_Y3;
+      5'd24: op = OP_Y1;
+      5'd26: op = OP_L32;
+      5'd27: op = OP_Y2;
+      5'd29: op = OP_RESA;
+      5'd31: op = OP_D3;
+      // cycles 32 to 55 of the previous bin
+      5'd0: begin
+        op = OP_Z3;
         op_late = 1'b1;
       end
-      5'd7: begin
-        op = OP_W3;
-        op_late = 1'b1;
-      end
-      5'd10: begin
-        op = OP_W2;
+      5'd2: begin
+        op = OP_RESB;
         op_late = 1'b1;
       end
       5'd11: begin
+        op = OP_Y3;
+        op_late = 1'b1;
+      end
+      5'd12: begin
+        op = OP_W3;
+        op_late = 1'b1;
+      end
+      5'd16: begin
+        op = OP_W2;
+        op_late = 1'b1;
+      end
+      5'd20: begin
         op = OP_RES;
         op_late = 1'b1;
       end
-      5'd14: begin
+      5'd22: begin
         op = OP_W1A;
         op_late = 1'b1;
       end
-      5'd15: begin
+      5'd23: begin
         op = OP_W1B;
         op_late = 1'b1;
       end
@@ -208,22 +215,39 @@ module dea_solver_lane #(
   logic signed [WIDE-1:0] result_re;
   logic signed [WIDE-1:0] result_im;
   logic signed [23:0] result_sat_re;
+  logic signed [23:0] result_sat_im;
   logic below_floor;
+  logic first_below_floor;
+  logic result_below_floor;
   logic pivot_first;
+  logic pivot_second;
+  logic pivot_third;
   logic pivot_later;
+  logic pivot_ctx;
 
+  // The third pivot falls in the next round, so it belongs to the previous
+  // context.
   assign floor_value = (pivot_floor == 24'd0) ? 25'd1 : {1'b0, pivot_floor};
   assign pivot_first = running && phase == 5'(T_PIVOT1);
-  assign pivot_later = running && (phase == 5'(T_PIVOT2) || phase == 5'(T_PIVOT3));
+  assign pivot_second = running && phase == 5'(T_PIVOT2);
+  assign pivot_third = running && phase == 5'(T_PIVOT3 % 32);
+  assign pivot_later = pivot_second || pivot_third;
+  assign pivot_ctx = cur ^ pivot_third;
   assign pivot = pivot_first ? a11_q : result_sat_re;
-  assign pivot_valid = (pivot_first || pivot_later) && valid_q[cur];
-  assign below_floor = signed'({pivot[23], pivot}) < signed'(floor_value);
+  assign pivot_valid = (pivot_first || pivot_later) && valid_q[pivot_ctx];
+
+  // The later pivots are compared before saturation, in parallel with it.
+  // A saturated pivot is below a floor above 2^23 - 1 and otherwise compares
+  // like the full result.
+  assign first_below_floor = signed'({a11_q[23], a11_q}) < signed'(floor_value);
+  assign result_below_floor = floor_value > 25'h7FFFFF || result_re < WIDE'(signed'(floor_value));
+  assign below_floor = pivot_first ? first_below_floor : result_below_floor;
 
   always_ff @(posedge clk) begin
     if (pivot_first) begin
       ill_q[cur] <= below_floor;
     end else if (pivot_later && below_floor) begin
-      ill_q[cur] <= 1'b1;
+      ill_q[pivot_ctx] <= 1'b1;
     end
   end
 
@@ -239,7 +263,7 @@ module dea_solver_lane #(
 
   assign capture1 = running && phase == 5'(T_PIVOT1 + RECIP_LATENCY);
   assign capture2 = running && phase == 5'(T_PIVOT2 + RECIP_LATENCY);
-  assign capture3 = running && phase == 5'(T_PIVOT3 + RECIP_LATENCY);
+  assign capture3 = running && phase == 5'((T_PIVOT3 + RECIP_LATENCY) % 32);
 
   always_ff @(posedge clk) begin
     if (capture1) begin
@@ -349,16 +373,16 @@ module dea_solver_lane #(
       OP_D2: begin
         a_re = a12_re_q;
         a_im = a12_im_q;
-        b_re = l21_re_q[op_ctx];
-        b_im = l21_im_q[op_ctx];
+        b_re = result_sat_re;
+        b_im = result_sat_im;
         pshift = 5'd22 - u1;
         addend_re = a22_q;
       end
       OP_V32: begin
         a_re = a12_re_q;
         a_im = a12_im_q;
-        b_re = l31_re_q[op_ctx];
-        b_im = l31_im_q[op_ctx];
+        b_re = result_sat_re;
+        b_im = result_sat_im;
         pshift = 5'd22 - u1;
         addend_re = a32_re_q;
         addend_im = a32_im_q;
@@ -387,8 +411,8 @@ module dea_solver_lane #(
       end
       OP_RESA: begin
         conj_a = 1'b1;
-        b_re = y1_re_q;
-        b_im = y1_im_q;
+        b_re = result_sat_re;
+        b_im = result_sat_im;
         pshift = 5'd22 - u1;
         addend_re = power_q[op_ctx];
       end
@@ -410,8 +434,8 @@ module dea_solver_lane #(
         a_re = v32_re_q;
         a_im = v32_im_q;
         conj_a = 1'b1;
-        b_re = l32_re_q;
-        b_im = l32_im_q;
+        b_re = result_sat_re;
+        b_im = result_sat_im;
         pshift = 5'd22 - u2;
         addend_re = d3a_q;
       end
@@ -431,7 +455,7 @@ module dea_solver_lane #(
         b_re = y2_re_q;
         b_im = y2_im_q;
         pshift = 5'd22 - u2;
-        addend_re = resa_q;
+        addend_re = result_sat_re;
       end
       OP_Y3: begin
         a_re = z3_re_q;
@@ -451,8 +475,8 @@ module dea_solver_lane #(
         a_re = l32_re_q;
         a_im = l32_im_q;
         conj_a = 1'b1;
-        b_re = y3_re_q;
-        b_im = y3_im_q;
+        b_re = result_sat_re;
+        b_im = result_sat_im;
         pshift = 5'd22 - u2 - u3;
         addend_re = y2_re_q;
         addend_im = y2_im_q;
@@ -495,12 +519,6 @@ module dea_solver_lane #(
 
   // complex-MAC
   logic issue;
-  logic sum_valid;
-  logic [5:0] sum_tag;
-  logic signed [WIDE-1:0] sum_re;
-  logic signed [WIDE-1:0] sum_im;
-  logic [4:0] sum_op;
-  logic sum_ctx;
   logic result_valid;
   logic [5:0] result_tag;
   logic [4:0] result_op;
@@ -528,18 +546,12 @@ module dea_solver_lane #(
     .ashift       (ashift),
     .product_only (product_only),
     .chain        (chain),
-    .sum_valid    (sum_valid),
-    .sum_tag      (sum_tag),
-    .sum_re       (sum_re),
-    .sum_im       (sum_im),
     .result_valid (result_valid),
     .result_tag   (result_tag),
     .result_re    (result_re),
     .result_im    (result_im)
   );
 
-  assign sum_op = sum_tag[4:0];
-  assign sum_ctx = sum_tag[5];
   assign result_op = result_tag[4:0];
   assign result_ctx = result_tag[5];
 
@@ -562,80 +574,77 @@ module dea_solver_lane #(
     return value[31:0];
   endfunction
 
-  logic signed [23:0] sum_sat_re;
-  logic signed [23:0] sum_sat_im;
-
   assign result_sat_re = sat24(result_re);
-  assign sum_sat_re = sat24(sum_re);
-  assign sum_sat_im = sat24(sum_im);
+  assign result_sat_im = sat24(result_im);
 
   // write-back
-  // Results go to their registers straight from the adder, so that an
-  // operation four cycles after its producer can read them.
+  // Results reach their registers six cycles after issue. The operations
+  // issued exactly five cycles after their producer take the operand from
+  // the saturated result instead.
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      case (sum_op)
+    if (result_valid) begin
+      case (result_op)
         OP_L21: begin
-          l21_re_q[sum_ctx] <= sum_sat_re;
-          l21_im_q[sum_ctx] <= sum_sat_im;
+          l21_re_q[result_ctx] <= result_sat_re;
+          l21_im_q[result_ctx] <= result_sat_im;
         end
         OP_L31: begin
-          l31_re_q[sum_ctx] <= sum_sat_re;
-          l31_im_q[sum_ctx] <= sum_sat_im;
+          l31_re_q[result_ctx] <= result_sat_re;
+          l31_im_q[result_ctx] <= result_sat_im;
         end
         OP_Y1: begin
-          y1_re_q <= sum_sat_re;
-          y1_im_q <= sum_sat_im;
+          y1_re_q <= result_sat_re;
+          y1_im_q <= result_sat_im;
         end
         OP_V32: begin
-          v32_re_q <= sum_sat_re;
-          v32_im_q <= sum_sat_im;
+          v32_re_q <= result_sat_re;
+          v32_im_q <= result_sat_im;
         end
         OP_Z2: begin
-          z2_re_q <= sum_sat_re;
-          z2_im_q <= sum_sat_im;
+          z2_re_q <= result_sat_re;
+          z2_im_q <= result_sat_im;
         end
         OP_D3A: begin
-          d3a_q <= sum_sat_re;
+          d3a_q <= result_sat_re;
         end
         OP_Z3A: begin
-          z3a_re_q <= sum_sat_re;
-          z3a_im_q <= sum_sat_im;
+          z3a_re_q <= result_sat_re;
+          z3a_im_q <= result_sat_im;
         end
         OP_RESA: begin
-          resa_q <= sum_sat_re;
+          resa_q <= result_sat_re;
         end
         OP_L32: begin
-          l32_re_q <= sum_sat_re;
-          l32_im_q <= sum_sat_im;
+          l32_re_q <= result_sat_re;
+          l32_im_q <= result_sat_im;
         end
         OP_Y2: begin
-          y2_re_q <= sum_sat_re;
-          y2_im_q <= sum_sat_im;
+          y2_re_q <= result_sat_re;
+          y2_im_q <= result_sat_im;
         end
         OP_Z3: begin
-          z3_re_q <= sum_sat_re;
-          z3_im_q <= sum_sat_im;
+          z3_re_q <= result_sat_re;
+          z3_im_q <= result_sat_im;
         end
         OP_RESB: begin
-          resb_q <= sum_sat_re;
+          resb_q <= result_sat_re;
         end
         OP_Y3: begin
-          y3_re_q <= sum_sat_re;
-          y3_im_q <= sum_sat_im;
+          y3_re_q <= result_sat_re;
+          y3_im_q <= result_sat_im;
         end
         OP_W3: begin
-          w3_re_q <= sat32(sum_re);
-          w3_im_q <= sat32(sum_im);
+          w3_re_q <= sat32(result_re);
+          w3_im_q <= sat32(result_im);
         end
         OP_W2: begin
-          w2_re_q <= sat32(sum_re);
-          w2_im_q <= sat32(sum_im);
-          w2op_re_q <= sat24(sum_re >>> 7);
-          w2op_im_q <= sat24(sum_im >>> 7);
+          w2_re_q <= sat32(result_re);
+          w2_im_q <= sat32(result_im);
+          w2op_re_q <= sat24(result_re >>> 7);
+          w2op_im_q <= sat24(result_im >>> 7);
         end
         OP_RES: begin
-          residual_q <= sum_sat_re[23] ? 23'd0 : sum_sat_re[22:0];
+          residual_q <= result_sat_re[23] ? 23'd0 : result_sat_re[22:0];
         end
         default: begin
         end
@@ -646,7 +655,7 @@ module dea_solver_lane #(
   // finished bin
   logic out_phase;
 
-  assign out_phase = running && phase == 5'(T_OUT);
+  assign out_phase = running && phase == 5'(T_OUT % 32);
   assign out_valid = out_phase && valid_q[~cur];
   assign out_bin = bin_q[~cur];
   assign out_band = band_q[~cur];
@@ -672,8 +681,31 @@ module dea_solver_lane #(
   // The pivots feed the reciprocal straight from the complex-MAC result, so
   // that result must be the pivot's own operation.
   assert property (@(posedge clk) disable iff (!rst_n || clear)
-    !(pivot_later && valid_q[cur])
-    || (result_valid && (result_op == OP_D2 || result_op == OP_D3) && result_ctx == cur));
+    !(pivot_later && valid_q[pivot_ctx])
+    || (result_valid && (result_op == OP_D2 || result_op == OP_D3) && result_ctx == pivot_ctx));
+
+  // A bypassed operand must be the result of the producer issued five
+  // cycles before, from the same bin.
+  logic bypass_op;
+  logic [4:0] bypass_producer;
+
+  always_comb begin
+    bypass_op = 1'b1;
+    bypass_producer = OP_NONE;
+    case (op)
+      OP_D2: bypass_producer = OP_L21;
+      OP_V32: bypass_producer = OP_L31;
+      OP_RESA: bypass_producer = OP_Y1;
+      OP_D3: bypass_producer = OP_L32;
+      OP_RESB: bypass_producer = OP_RESA;
+      OP_W2: bypass_producer = OP_Y3;
+      default: bypass_op = 1'b0;
+    endcase
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+    !(issue && bypass_op)
+    || (result_valid && result_op == bypass_producer && result_ctx == op_ctx));
 
   assert property (@(posedge clk) disable iff (!rst_n || clear)
     !(out_valid && !out_oob && !out_ill) || (result_valid && result_op == OP_W1B));

@@ -24,18 +24,18 @@ writes come out in bin order without reordering.
    * - 1
      - 0
      - 32
-     - 8,246
+     - 8,255
    * - 2
      - 0, 16
      - 16
-     - 4,150
+     - 4,159
    * - 3
      - 0, 11, 22
      - 10.7
-     - 2,785
+     - 2,794
 
-A solve takes 256 slots plus about 54 cycles, since the first slot passes
-while the first record is read and the last bin needs 52 cycles after its
+A solve takes 256 slots plus about 63 cycles, since the first slot passes
+while the first record is read and the last bin needs 61 cycles after its
 slot. With three lanes the slots are 11, 11 and 10 cycles apart, which is
 slightly faster than 11 cycles a bin.
 
@@ -200,23 +200,19 @@ the real part is kept where the result is real.
      - Result
      - Operation
      - Shift
-   * - 8
+   * - 9
      - l̂21
      - conj(a12)·m1
      - 23 − h1
-   * - 9
+   * - 10
      - l̂31
      - conj(a13)·m1
      - 23 − h1
-   * - 12
+   * - 14
      - d2
      - a22 − Re(a12·l̂21)
      - 22 − u1
-   * - 13
-     - ŷ1
-     - c1·m1
-     - 23 − h1
-   * - 16
+   * - 15
      - v32
      - a32 − a12·l̂31
      - 22 − u1
@@ -232,58 +228,62 @@ the real part is kept where the result is real.
      - z3a
      - c3 − c1·l̂31
      - 22 − u1
-   * - 20
-     - resa
-     - p − Re(conj(c1)·ŷ1)
-     - 22 − u1
-   * - 23
+   * - 24
+     - ŷ1
+     - c1·m1
+     - 23 − h1
+   * - 26
      - l̂32
      - v32·m2
      - 23 − h2
-   * - 24
+   * - 27
      - ŷ2
      - z2·m2
      - 23 − h2
-   * - 27
+   * - 29
+     - resa
+     - p − Re(conj(c1)·ŷ1)
+     - 22 − u1
+   * - 31
      - d3
      - d3a − Re(conj(v32)·l̂32)
      - 22 − u2
-   * - 28
+   * - 32
      - z3
      - z3a − z2·l̂32
      - 22 − u2
-   * - 29
+   * - 34
      - resb
      - resa − Re(conj(z2)·ŷ2)
      - 22 − u2
-   * - 38
+   * - 43
      - ŷ3
      - z3·m3
      - 23 − h3
-   * - 39
+   * - 44
      - w3
      - z3·m3
      - 23 − s3
-   * - 42
+   * - 48
      - w2
      - ŷ2·2^u2 − conj(l̂32)·ŷ3
      - 22 − u2 − u3
-   * - 43
+   * - 52
      - residual
      - resb − Re(conj(z3)·ŷ3)
      - 22 − u3
-   * - 46
+   * - 54
      - w1a
      - ŷ1·2^u1 − conj(l̂21)·w2op
      - 15 − u1
-   * - 47
+   * - 55
      - w1
      - w1a − conj(l̂31)·ŷ3
      - 22 − u1 − u3
 
 The cycle is the issue cycle counted from the bin's slot. A result can be
-used four cycles after its issue. The pivots are a11 (issued to the
-reciprocal unit in cycle 1), d2 (cycle 16) and d3 (cycle 31). The stored
+used five cycles after its issue. The pivots are a11 (issued to the
+reciprocal unit in cycle 1), d2 (cycle 19) and d3 (cycle 36). The stored
 results saturate to 24 bits, w2op is w2 shifted right by 7 and saturated to
 24 bits, and w1a is used at full width. The coefficient words are w1, w2 and
 w3 saturated to 32 bits. The residual is the last pivot of the augmented
@@ -331,14 +331,83 @@ Result record
 INFO bit 10 is 0 for band 1 and 1 for band 2, and is 0 for an out-of-band
 bin.
 
+Complex-MAC
+-----------
+
+Each lane's complex-MAC accepts one operation per cycle and has its result
+in a register at the end of the fifth cycle after the issue. The product is
+cut into short steps to fit the core clock at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after issue
+     - Work
+     - Registered at the end
+   * - 0
+     - operand select in the lane, sign bits flipped
+     - operands, with a second, inverted copy of ar, br and bi
+   * - 1
+     - 48 gated rows and 6 correction terms per output, five carry-save
+       levels
+     - 8 rows per output
+   * - 2
+     - four carry-save levels
+     - sum and carry per output
+   * - 3
+     - 49-bit addition, arithmetic right shift, addend shifted left
+     - shifted product and base
+   * - 4
+     - base minus shifted product, or the previous result when chained
+     - result, 50 bits
+   * - 5
+     - 24-bit saturation in the lane
+     - the lane's register
+
+The multiplier works on unsigned operands, because signed rows would spread
+each sign bit over the whole tree. Flipping the sign bit of a 24-bit
+operand x gives xu = x + 2^23, and
+
+``a·b = au·bu − 2^23·(au + bu) + 2^46``
+
+For example, a = −1 and b = 1 give au = 2^23 − 1 and bu = 2^23 + 1, and
+(2^46 − 1) − 2^47 + 2^46 = −1. Each real output is the sum of two products,
+Re = ar·br + (−ai)·bi and Im = ar·bi + ai·br, so it has 48 rows (au gated by
+each bit of bu) and a correction of 2^47 − 2^23 times the sum of its four
+offset operands. Modulo 2^49 the correction is the four complemented
+operands shifted left by 23, plus 2^47 + 2^25. Both outputs lie within
+±2·(2^23 − 1)², inside 49 bits, so the sum taken modulo 2^49 is exactly the
+product that the model forms.
+
+The conjugate needs no negation at issue. With xu the offset value of the
+imaginary part of a, the offset values of ai and −ai are xu and ~xu + 1 in
+some order, because stored values saturate symmetrically and xu is never
+zero. The complex-MAC registers xu and ~xu in the order that the conjugate
+asks for, and adds the missing 1 as one more row, bu itself, for whichever
+of the two products it belongs to. Its correction then takes 2^23 less
+(2^47 + 2^24 + 2^23 instead of 2^47 + 2^25).
+
+The operands ar, br and bi each feed two products. They are registered
+twice, the second copy inverted so that synthesis cannot merge it with the
+first, and each copy drives one product. This halves the fanout of those
+operand bits.
+
+The lane writes its registers from the saturated result, six cycles after
+the issue. The six operations that follow their producer by exactly five
+cycles (d2, v32, resa, d3, resb and w2) take that operand from the
+saturated result register instead, and the pivots d2 and d3 go to the
+reciprocal unit from there too.
+
 Schedule and bins in flight
 ---------------------------
 
 The critical path of a bin is the pivot chain: three reciprocals of 7 cycles
-and seven dependent lane operations of 4 cycles (l̂21, d2, l̂32, d3, ŷ3, w2,
-w1a), with w1 chained one cycle behind w1a. From the slot to the write it
-takes 52 cycles. The number of bins in flight is this path divided by the
-cycles per bin, rounded up:
+and seven dependent lane operations of 5 cycles (l̂21, d2, l̂32, d3, ŷ3, w2,
+w1), 56 cycles. Five single cycles add to it: the issue of a11, a free
+cycle before l̂21, one more cycle before w1a because it takes w2op from its
+register rather than the bypass, w1a itself, behind which w1 is chained, and
+the write. From the slot to the write it takes 61 cycles. The number of bins in
+flight is this path divided by the cycles per bin, rounded up:
 
 .. list-table::
    :header-rows: 1
@@ -352,27 +421,29 @@ cycles per bin, rounded up:
      - 32
      - 2
      - 2
-     - 84
+     - 93
    * - 2
      - 16
      - 4
      - 4
-     - 68
+     - 77
    * - 3
      - 10.7
-     - 5
      - 6
-     - 63
+     - 6
+     - 72
 
-A lane holds two contexts, its current bin and the one before. Values read
-after cycle 31 of their bin (l̂21, l̂31, s1, p, the flags and the bin number)
-are kept per context, and every other register is last read before the next
-bin rewrites it. The twenty operations fall on distinct cycles of the 32-cycle
-round, and the three pivots of each lane on cycles 1, 16 and 31, so the
-lanes' pivots never meet at the reciprocal unit for any lane count. The
-longest wait of a record is one slot spacing (32, 16 or 11 cycles), so the
-arrival-to-write bound is that spacing plus 52. With a read served within 8
-cycles of its request, request to write is at most 8 cycles more.
+A bin lives 61 cycles in its lane, less than two rounds, so a lane holds two
+contexts, its current bin and the one before. Values read after cycle 32 of
+their bin (l̂21, l̂31, s1, p, the flags and the bin number) are kept per
+context, and every other register is last read before the next bin rewrites
+it. The twenty operations fall on distinct cycles of the 32-cycle round. The
+three pivots of each lane fall on cycles 1, 19 and 4 of the round (cycle 36
+of the bin before), so the lanes' pivots never meet at the reciprocal unit
+for any lane count. The longest wait of a record is one slot spacing (32, 16
+or 11 cycles), so the arrival-to-write bound is that spacing plus 61. With a
+read served within 8 cycles of its request, request to write is at most 8
+cycles more.
 
 Assertions
 ----------
@@ -381,8 +452,10 @@ The RTL checks, with the simulator's assertions enabled:
 
 * each reciprocal is present, valid and tagged for the lane, in the cycle the
   lane takes it, 6 cycles after the pivot;
-* the reciprocal's input in cycles 16 and 31 is the result of that bin's own
+* the reciprocal's input in cycles 19 and 36 is the result of that bin's own
   d2 or d3 operation;
+* every operand taken from the bypass is the result of that bin's own
+  producer, issued five cycles before;
 * every in-band bin is written within the arrival-to-write bound above;
 * results are written in bin order, and no record arrives without a request.
 
