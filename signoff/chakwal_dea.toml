@@ -34,3 +34,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# The fabric reset is released on a fabric_clk edge by the bus reset
+# controller and used as a synchronous reset, so it is timed like the AHB
+# inputs beside it.
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.250]

@@ -1,0 +1,417 @@
+=======================
+Floorplan and clocking
+=======================
+
+Chakwal-DEA is placed and routed flat as one L-shaped block. The observation
+front end sits in a notch at the lower left corner, and we wrap around it:
+the capture buffer, the FFT and its two delay lines stand in the front zone
+above the notch, and the spectra, accumulator and result macros stand in two
+tiers in the back zone, the full-height column on the right. The flow is our
+own Yosys and OpenROAD Tcl, one script per stage under ``flow/``, with every
+size and rule that this document derives set once in ``flow/settings.tcl``.
+
+Outline
+=======
+
+The outline is sized so that the placed cells fill 53 % of the area left by
+the macros and their halos. The floorplan stage computes it from the
+synthesis netlist every time it runs and prints the steps to
+``build/flow/reports/outline.txt``. The figures below are from run
+``p4-one-timing-round``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cell area after synthesis
+     - 17,121 um²
+     - standard cells in the netlist, LVT, SS Liberty
+   * - growth to placement
+     - 1.20
+     - scan swap (0.073 um² a flop, about 6 %) plus repair and hold buffers
+   * - area for cells
+     - 38,764 um²
+     - 17,121 × 1.20 / 0.53
+   * - macros with halos
+     - 17,270 um²
+     - 9 × (16.72 + 4)(84 + 4) + (8.36 + 4)(33.6 + 4) + (8.36 + 4)(28 + 4)
+   * - core area
+     - 56,035 um²
+     - sum of the two lines above
+   * - core box
+     - 263.52 × 263.52 um
+     - square of 56,035 / (1 − 0.40 × 0.45) = 261.4² um², rounded up to
+       2.16 um
+   * - die box
+     - 267.84 × 267.84 um
+     - core plus a margin of 2.16 um on each side
+   * - notch
+     - 107.136 × 120.96 um
+     - 0.40 of the die width on the 0.432 um grid, 0.45 of the die height
+       on the 2.16 um grid
+
+The 1.20 growth is the planning figure that the whole-flow runs must confirm:
+at global placement, before the clock tree and hold repair, run
+``p4-one-timing-round`` has the cells at 0.47 of the rows.
+
+The L is a real polygon. OpenROAD 26Q2 accepts a six-vertex die and core
+area, cuts the rows to the L and reports the bounding box as its core area,
+so its own utilisation figures count the notch. Our utilisation is the cell
+area over the area of the rows, which are exactly the L less the macros and
+halos. The notch also carries a placement blockage and routing obstructions
+on M1 to M9, so that no router takes the bounding box for the block.
+
+The core sits 2.16 um inside the die. With the core on the die edge, the
+bottom M1 rail was half outside the die, pdngen removed its vias and the tap
+and end cells of the bottom row were left without VSS (run
+``p1-first-pass``). The margin is one macro grid step, so the macros stay on
+their tracks.
+
+Grids
+-----
+
+Macro origins lie on a grid of 0.432 um in x and 2.16 um in y. That grid is
+common to the sites (0.054 um), the rows (0.27 um), the M5 tracks (0.048 um)
+and the M4 tracks (0.048 um from 0.012 um), so the macros' M4 pins line up
+with the routing tracks in either orientation. Die and core sizes are
+multiples of the same grid.
+
+Macro placement
+===============
+
+The data flow sets the order. Samples enter at the notch, pass the buffer,
+the basis generator and the FFT in the front zone, and leave the FFT as
+spectra that the accumulator reads in the back zone. The accumulator and
+solver work between the accumulator macros, and the solver writes the
+result macros beside the AHB and coefficient pins on the right edge.
+
+Every macro has all its pins on one vertical edge, on M4, so it stands
+upright: R0 keeps the pins on the west edge and MY turns them to the east.
+Macros are found by instance name, and their places are computed from the
+outline and the unit areas, never typed in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Zone
+     - Orientation
+     - Pins face
+   * - ``u_buffer/u_macro``
+     - fakeram_256x128
+     - front, west edge, top
+     - MY
+     - FFT channel
+   * - ``u_fft/u_delay128/u_macro``
+     - fakeregfile_128x64
+     - front, east side, top
+     - R0
+     - FFT channel
+   * - ``u_fft/u_delay64/u_macro``
+     - fakeregfile_64x64
+     - front, east side, below the 128x64
+     - R0
+     - FFT channel
+   * - ``u_spectra_ram0/u_macro``, ``u_spectra_ram1/u_macro``
+     - fakeram_256x128
+     - back, lower and upper tier, west
+     - MY
+     - accumulator channel
+   * - ``u_accumulator/u_acc_ram0/u_macro``, ``u_acc_ram2``
+     - fakeram_256x128
+     - back, lower and upper tier, west of the pair
+     - R0
+     - accumulator channel
+   * - ``u_accumulator/u_acc_ram1/u_macro``, ``u_acc_ram3``
+     - fakeram_256x128
+     - back, lower and upper tier, east of the pair
+     - MY
+     - solver channel
+   * - ``u_output/u_result_ram0/u_macro``, ``u_result_ram1``
+     - fakeram_256x128
+     - back, lower and upper tier, east edge
+     - R0
+     - solver channel
+
+The tiers are flush with the bottom and top core edges, which keeps short
+rows, which get no tap, away from the macros. The accumulator pair stands back
+to back with no rows between, since neither back edge has pins. Both tiers
+share one set of columns, so the accumulator and solver channels run
+straight through the band between the tiers.
+
+Halos and channels
+------------------
+
+Each macro keeps a 2 um halo on every side, in which the rows are cut, so no
+cell is placed there. The halo is the room that pin access on the macro edge
+needs, and the rows in front of it hold the hold buffers of the macro inputs.
+Every pin edge faces a channel of at least 12 um of placeable rows.
+
+In the back zone the column width left after the four macro widths, six halos
+and the capture strip is split between the accumulator and solver channels
+in proportion to their units' synthesis areas (1,888 and 7,533 um² in run
+``p4-one-timing-round``). The accumulator channel then gets its 12 um minimum and
+the solver the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Clear width (um)
+     - Holds
+   * - capture strip
+     - 5.3
+     - the capture port registers, along the notch's inner edge
+   * - accumulator channel
+     - 13.4
+     - accumulator read and write logic, spectra read pins
+   * - solver channel
+     - 60.5
+     - solver lanes and reciprocal, result write pins
+   * - band between tiers
+     - 91.3
+     - output unit, registers, crossing, sequencer, solver overflow
+   * - front zone channel
+     - 76.1
+     - input unit, basis generator, FFT, spectra writer
+
+The widths are printed to ``build/flow/reports/channels.txt`` and the
+floorplan check measures each macro's channel again from the rows. The input
+unit, basis generator, FFT and spectra writer come to 7,247 um² (8,700 um²
+with the growth), more than the front zone's 13,000 um² of rows hold at 60 %
+local density, so the FFT's last stages spill into the band, beside the
+spectra macros that they write.
+
+Pins
+====
+
+Each group of ports is spread over its own stretch of edge, in bus order, on
+the free tracks of its layer. Tracks under supply wires are skipped, which is
+why the pins are placed after the power grid. Pins are 0.192 um long. The
+capture pins stand 4 tracks apart, and the other groups are spread evenly
+over their stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch
+     - Layer
+   * - ``cap_*``
+     - the notch's inner vertical edge
+     - 6.5 um just below the inner corner
+     - M4
+   * - ``core_clk``, ``core_rst_n``
+     - top
+     - west end of the FFT channel, next to the buffer
+     - M5
+   * - ``ref_*``
+     - top
+     - over the FFT channel
+     - M5
+   * - ``coef_*``
+     - right
+     - lower 45 % of the band between the tiers
+     - M4
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - right
+     - between the coefficient and AHB pins
+     - M4
+   * - ``ahb_*``
+     - right
+     - upper 55 % of the band
+     - M4
+   * - ``scan_*``, ``test_mode``
+     - bottom
+     - mouth of the lower solver channel
+     - M5
+
+The right-edge pins stay inside the band because the result macros stand
+flush with that edge and block M4 behind them.
+
+Power grid
+==========
+
+The grid carries VDD and VSS from the M9 straps, which are the block's
+supply pins, down to the M1 and M2 rails. M8 and M9 carry power only, and
+M7 carries nothing but the via stacks from M5 to M8, so signals keep M2 to
+M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, VDD and VSS in pairs 0.072 apart
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 20
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 20
+     - mesh and block pins
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 2.16
+     - macro grid on the macros' M4 supply pins
+
+M6 and M8 both run east-west, so the mesh lands on the M5 straps through via
+stacks, at a cut pitch of 0.078 um (the V6 and V7 spacing rules), and M8 meets
+M9 at 0.114 um (V8). The platform gives M8 and M9 no resistance, so the flow
+sets 8.4e-3 and 8.9e-3 ohm a square from the extraction rules before it runs
+``check_power_grid``. The static drop against the specification's 3 % per
+rail has not been analysed yet. It needs the workload's power and the
+package's feed points, and sign-off judges it.
+
+Clocks and constraints
+======================
+
+The constraints are split by mode, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, each arranged by clock and then by interface.
+Units are ps and fF. The same files serve the flow and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func period (ps)
+     - shift period (ps)
+     - Setup / hold uncertainty (ps)
+   * - ``core_clk``
+     - 1017.25
+     - 10000
+     - 30 / 8 in func, 75 / 8 in shift
+   * - ``fabric_clk``
+     - 2500
+     - 10000
+     - 75 / 8
+
+``test_mode`` and ``scan_en`` are held by case analysis, both low in
+``func`` and both high in ``shift``. The placement stage frees them for its
+optimisation, so that ``scan_en`` (about 14,800 loads) and the reset bypass are
+buffered, and holds them again for its timing reports.
+
+Port budgets count from the mean clock arrival at the registers: each SDC
+sources the sign-off's ``sdc.tcl`` and takes ``at_mean_arrival`` for the
+port's clock. Before the clock tree this is the plain clock. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every port carries 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func (ps)
+     - shift
+   * - ``cap_*`` in
+     - core_clk
+     - 360
+     - bounded by 10,000
+   * - ``ref_*`` in
+     - core_clk
+     - 510
+     - bounded by 10,000
+   * - ``coef_tready`` in, ``coef_*`` out
+     - core_clk
+     - 460
+     - bounded by 10,000
+   * - ``ahb_*`` in
+     - fabric_clk
+     - 1250
+     - bounded by 10,000
+   * - ``ahb_*`` out
+     - fabric_clk
+     - 1100
+     - bounded by 10,000
+   * - ``fabric_rst_n`` in
+     - fabric_clk
+     - 1250
+     - bounded by 10,000
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - core_clk
+     - bounded by 1017.25
+     - 2500
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - fabric_clk
+     - bounded by 1017.25
+     - 2500
+
+Minimum delays are 0 throughout. A port that carries no traffic in a mode
+and has no budget in the specification's limits for it is bounded by
+``set_max_delay -ignore_clock_latency`` of one period with its hold check
+removed, like an asynchronous port. ``core_rst_n`` is asynchronous in both
+modes and bounded the same way by one core period. ``fabric_rst_n`` is timed
+as an AHB input, since the bus reset controller releases it on a
+``fabric_clk`` edge and the registers use it synchronously.
+
+The two clocks are asynchronous. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency 1017.25`` with ``set_false_path
+-hold``, in both directions and in both modes. There is no clock group and
+no false path between the clocks.
+
+Every cell and net delay is derated by 5 % (0.95 early, 1.05 late), and the
+SRAM macros by 10 %, because they have a typical view only. Every slack at a
+macro pin is therefore an estimate.
+
+Scan
+====
+
+After floorplan, ``flow/scan.tcl`` rebuilds every ``DFFHQN`` flop as the
+``SDFH`` flop of the same drive, under its own name. ``scan_replace`` fails
+on this kit. Both masters have only QN, so the function keeps its polarity.
+Flops under an instance named ``u_sync*`` are the synchronisers' and stay
+plain, as does the reset synchroniser's ``DFFASRHQN``. SE of every scan flop
+and of every clock gate goes to ``scan_en``. Synthesis inserted its clock
+gates with SE tied low, and the scan stage moves them. The chains are
+stitched in a later stage: 16 chains, chains 0 to 13 on ``core_clk`` and 14
+and 15 on ``fabric_clk``, none mixing clocks and none ending on a
+synchroniser. Until then SI pins are open and ``scan_out`` is tied low.
+
+Checks
+======
+
+``make flow-ci`` runs the flow to global placement and stops on any of
+these:
+
+* a constraint that matches nothing, in the func SDC as the placement stage
+  reads it, or in either mode's SDC read on the placed database
+  (``flow/constraints.tcl``),
+* an unconstrained endpoint in ``check_setup``, apart from the open SI pins
+  and tied scan outputs that wait for the chains,
+* a supply pin without a net, or a supply net that fails
+  ``check_power_grid``,
+* any rule of ``scripts/check_floorplan.tcl``: the outline and its notch,
+  utilisation of the rows within 0.43 to 0.58, macro count, orientation R0
+  or MY, macros on the grid, fixed and inside the L, no row inside a halo,
+  12 um of clear rows in front of every pin edge, each port group on its
+  edge and layer, no signal wire above M7, scan flops and scan enables, and
+  the chain count once chains exist.
+
+``make check-floorplan-bad`` turns a macro upside down, pushes an
+accumulator macro into its channel and moves a capture pin to the top edge,
+and passes only when the check fails on all three.

@@ -1,0 +1,124 @@
+# Chakwal-DEA flow settings, read by every stage
+
+set design chakwal_dea
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# Build area, overridable for a second run beside the main one
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir [file normalize $::env(FLOW_DIR)]
+} else {
+  set flow_dir $root/build/flow
+}
+set report_dir $flow_dir/reports
+file mkdir $flow_dir $report_dir
+
+# Sources
+if {[info exists ::env(RTL)] && $::env(RTL) ne ""} {
+  set rtl_files $::env(RTL)
+} else {
+  set rtl_files [lsort [glob $root/rtl/*.sv]]
+}
+set sdc_func $root/constraints/func.sdc
+set sdc_shift $root/constraints/shift.sdc
+
+# Core clock, in ps, for the mapping target
+set core_period 1017.25
+
+# Libraries: LVT is the base flavour and the only one mapped so far
+set vt_flavours {LVT}
+proc liberty_files {corner} {
+  global lib_dir vt_flavours
+  set files {}
+  foreach vt $vt_flavours {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+set seq_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+# The SDC's port driver is an RVT buffer, so its view is read for timing only.
+set driver_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+set macro_liberty {}
+set macro_lef {}
+foreach master $macro_masters {
+  lappend macro_liberty $lib_dir/$master.lib
+  lappend macro_lef $platform/lef/$master.lef
+}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Synthesis
+# The platform's own bans (small-drive cells) plus every flop that has no scan
+# twin, so that registers map to DFFHQN and swap to SDFH later. Reset
+# synchronisers keep DFFASRHQNx1 and stay out of the chains.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilisation 0.53
+# Cells grow from the synthesis netlist by scan swap, hold buffers and repair
+set cell_growth 1.20
+# The core sits one macro grid step inside the die, so the edge rails and
+# their vias stay whole.
+set core_margin 2.160
+set notch_width_fraction 0.40
+set notch_height_fraction 0.45
+set macro_halo 2.0
+set min_channel 12.0
+set capture_strip 5.0
+# Macro origins on a grid common to sites, rows and the M4/M5 tracks
+set macro_grid_x 0.432
+set macro_grid_y 2.160
+set macro_orientations {R0 MY}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set scan_chain_count 16
+set scan_core_chains 14
+set scan_fabric_chains 2
+set scan_exclude_pattern {*u_sync*}
+
+# Pins
+set pin_length 0.192
+set pin_pitch_tracks 4
+
+# Power grid, in um
+set supply_power VDD
+set supply_ground VSS
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set mesh_strap {width 1.6 spacing 1.6 pitch 20.0 offset 5.0}
+set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
+# Via pitches that the deck accepts on the upper cuts
+set cut_pitch_m5_m8 0.078
+set cut_pitch_m8_m9 0.114
+# The platform leaves M8 and M9 without resistance. These follow the extraction rules.
+set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Routing layers
+set signal_layer_max M7
+set route_layer_min M2
+
+# Placement
+set place_density 0.60
+set tie_separation 0.5

@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,worst_hold_ps,overflow,drc,cell_area_um2,utilisation
+p1-first-pass,detailed placement,-458.0,-843331,7.7,not captured,not run,18822,0.479
+p2-core-margin,global route estimate,-464.9,-798078,5.3,0,not run,18802,0.484
+p3-virtual-repair,stopped in global placement,,,,,not run,,
+p4-one-timing-round,global route estimate,-631.0,-1159203,5.7,0,not run,19032,0.468
