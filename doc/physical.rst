@@ -17,7 +17,7 @@ The outline is sized so that the placed cells fill 53 % of the area left by
 the macros and their halos. The floorplan stage computes it from the
 synthesis netlist every time it runs and prints the steps to
 ``build/flow/reports/outline.txt``. The figures below are from run
-``p4-one-timing-round``.
+``p5-flow-ci``.
 
 .. list-table::
    :header-rows: 1
@@ -26,23 +26,23 @@ synthesis netlist every time it runs and prints the steps to
      - Value
      - Derivation
    * - cell area after synthesis
-     - 17,121 um²
+     - 17,338 um²
      - standard cells in the netlist, LVT, SS Liberty
    * - growth to placement
      - 1.20
      - scan swap (0.073 um² a flop, about 6 %) plus repair and hold buffers
    * - area for cells
-     - 38,764 um²
-     - 17,121 × 1.20 / 0.53
+     - 39,256 um²
+     - 17,338 × 1.20 / 0.53
    * - macros with halos
      - 17,270 um²
      - 9 × (16.72 + 4)(84 + 4) + (8.36 + 4)(33.6 + 4) + (8.36 + 4)(28 + 4)
    * - core area
-     - 56,035 um²
+     - 56,526 um²
      - sum of the two lines above
    * - core box
      - 263.52 × 263.52 um
-     - square of 56,035 / (1 − 0.40 × 0.45) = 261.4² um², rounded up to
+     - square of 56,526 / (1 − 0.40 × 0.45) = 262.6² um², rounded up to
        2.16 um
    * - die box
      - 267.84 × 267.84 um
@@ -54,7 +54,7 @@ synthesis netlist every time it runs and prints the steps to
 
 The 1.20 growth is the planning figure that the whole-flow runs must confirm:
 at global placement, before the clock tree and hold repair, run
-``p4-one-timing-round`` has the cells at 0.47 of the rows.
+``p5-flow-ci`` has the cells at 0.46 of the rows.
 
 The L is a real polygon. OpenROAD 26Q2 accepts a six-vertex die and core
 area, cuts the rows to the L and reports the bounding box as its core area,
@@ -152,9 +152,9 @@ Every pin edge faces a channel of at least 12 um of placeable rows.
 
 In the back zone the column width left after the four macro widths, six halos
 and the capture strip is split between the accumulator and solver channels
-in proportion to their units' synthesis areas (1,888 and 7,533 um² in run
-``p4-one-timing-round``). The accumulator channel then gets its 12 um minimum and
-the solver the rest.
+in proportion to their units' synthesis areas (1,921 and 7,668 um² in run
+``p5-flow-ci``). The accumulator channel keeps at least the 12 um minimum
+plus two sites, since the rows end on sites, and the solver takes the rest.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +166,10 @@ the solver the rest.
      - 5.3
      - the capture port registers, along the notch's inner edge
    * - accumulator channel
-     - 13.4
+     - 12.1
      - accumulator read and write logic, spectra read pins
    * - solver channel
-     - 60.5
+     - 61.8
      - solver lanes and reciprocal, result write pins
    * - band between tiers
      - 91.3
@@ -180,8 +180,8 @@ the solver the rest.
 
 The widths are printed to ``build/flow/reports/channels.txt`` and the
 floorplan check measures each macro's channel again from the rows. The input
-unit, basis generator, FFT and spectra writer come to 7,247 um² (8,700 um²
-with the growth), more than the front zone's 13,000 um² of rows hold at 60 %
+unit, basis generator, FFT and spectra writer come to 7,296 um² (8,760 um²
+with the growth), more than the front zone's 12,800 um² of rows hold at 60 %
 local density, so the FFT's last stages spill into the band, beside the
 spectra macros that they write.
 
@@ -313,7 +313,7 @@ Units are ps and fF. The same files serve the flow and sign-off.
 
 ``test_mode`` and ``scan_en`` are held by case analysis, both low in
 ``func`` and both high in ``shift``. The placement stage frees them for its
-optimisation, so that ``scan_en`` (about 14,800 loads) and the reset bypass are
+optimisation, so that ``scan_en`` (about 16,100 loads) and the reset bypass are
 buffered, and holds them again for its timing reports.
 
 Port budgets count from the mean clock arrival at the registers: each SDC

@@ -405,6 +405,57 @@ which is 33,574 cycles plus the solver's latency for ``F`` = 294 (front end
 section). The specification's goal is
 ``bench_estimate_cycles`` at most 35,000 with two solver lanes.
 
+Size and lane count
+===================
+
+The first synthesis of the whole RTL, in the flow's own Yosys script with
+LVT cells (run ``p6-trial-final``, whose netlist the records in ``runs/``
+describe), counts the cells per unit as below. Macros are counted as one
+cell each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um²), macros included
+   * - ``dea_solver`` (two lanes)
+     - 58,409
+     - 7,700
+   * - ``dea_fft``
+     - 45,252
+     - 6,290
+   * - ``dea_accumulator``
+     - 15,817
+     - 7,430
+   * - ``dea_basis``
+     - 7,727
+     - 909
+   * - ``dea_input``
+     - 3,735
+     - 565
+   * - ``dea_output``
+     - 1,617
+     - 2,940
+   * - ``dea_crossing``, ``dea_registers``, ``dea_spectra``,
+       ``dea_sequencer`` and the top
+     - 2,517
+     - 344
+   * - total, with the capture buffer and spectra macros
+     - 135,090
+     - 30,297
+
+The solver alone, synthesized the same way, has 36,826 cells with one lane,
+58,523 with two and 79,526 with three, so one lane comes nearest the
+requirements' estimate of 50,000 cells (about 113,000 in all). One lane takes
+32 cycles a bin, and an 8-block estimate then needs about 37,900 cycles,
+which misses the specification's goal of 35,000. We therefore keep two
+lanes (``LANES`` = 2), which gives 33,753 cycles in the workload run. The
+design is about 2.7 times the estimate, mostly because the FFT and the
+solver keep exact wide arithmetic with a register stage around every
+multiplier. It stays within the specification's planned size (100,000
+cells, with synthesis allowed 1.5 times that).
+
 .. include:: units/front.rst
 
 .. include:: units/accumulator.rst

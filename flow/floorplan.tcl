@@ -147,9 +147,10 @@ set spare_width [expr {$column_width - $fixed_width}]
 set accumulator_area [unit_area u_accumulator/*]
 set solver_area [unit_area u_solver/*]
 set accumulator_channel [expr {$spare_width * $accumulator_area / ($accumulator_area + $solver_area)}]
-set accumulator_channel [expr {max($accumulator_channel, $min_channel)}]
+# Two sites more than the minimum, since the rows end on sites
+set accumulator_channel [expr {max($accumulator_channel, $min_channel + 2 * $site_width)}]
 set solver_channel [expr {$spare_width - $accumulator_channel}]
-if {$solver_channel < $min_channel} {
+if {$solver_channel < $min_channel + 2 * $site_width} {
   error "back zone too narrow: solver channel $solver_channel um"
 }
 

@@ -91,8 +91,7 @@ rests on Liberty views with all corners.
 
 Global routing used 12.5 % of M2 to M7 with no overflow after its extra
 iterations. The RUDY map is warm along the spectra macros' pin edges and in
-the band's centre, and cool elsewhere. Pictures:
-``p4-one-timing-round-placed.png`` and ``p4-one-timing-round-congestion.png``.
+the band's centre, and cool elsewhere.
 
 ``signoff run --early`` on this run's database gave SIGNOFF PARTIAL, with
 lock, placement (taps), exceptions, sdc and constrained passed. The scan

@@ -3,3 +3,5 @@ p1-first-pass,detailed placement,-458.0,-843331,7.7,not captured,not run,18822,0
 p2-core-margin,global route estimate,-464.9,-798078,5.3,0,not run,18802,0.484
 p3-virtual-repair,stopped in global placement,,,,,not run,,
 p4-one-timing-round,global route estimate,-631.0,-1159203,5.7,0,not run,19032,0.468
+p5-flow-ci,global route estimate,-118.3,-42063,4.6,0,not run,18540,0.456
+p6-trial-final,global route estimate,-127.3,-59174,4.1,0,not run,18680,0.459

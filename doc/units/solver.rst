@@ -514,7 +514,7 @@ All figures are relative to each bin's Py. The coefficient error itself
 reaches 2·10⁻³ of the bin's largest coefficient, but only along directions
 in which R is nearly singular, which is why the excess error stays below
 −75 dB. The residual carries an error floor near −58 dB of Py, set by the
-24-bit operands: p − |c1|²/d1 cancels most of Py, and the floor rises to
+24-bit operands: ``p - |c1|²/d1`` cancels most of Py, and the floor rises to
 −47 dB when a small pivot amplifies the error of z. At eight blocks each bin
 has only five degrees of freedom for its residual, so the estimate itself
 scatters by far more than this. Rounding to nearest instead of down lowers
