@@ -18,6 +18,17 @@ scratchpad -set flatten.separator /
 # Keep the units apart until the per-unit count is written
 setattr -mod -set keep_hierarchy 1 $design/* %M
 
+# ABC maps each module to the delay of its worst path and recovers area on
+# every other path up to that delay. In one flat solver the reciprocal's
+# worst stage set that delay, so the lanes' adders came out as ripple chains
+# of MAJ cells. These datapath modules are therefore mapped on their own and
+# merged into their units after the mapping.
+# The normaliser groups also keep their own exponent registers apart this way.
+set datapath_modules {dea_solver_cmac dea_solver_reciprocal dea_fft_twiddle dea_solver_normalise}
+foreach module $datapath_modules {
+  setattr -mod -set keep_hierarchy 1 $module*
+}
+
 # Generic synthesis, with Booth multipliers and a Kogge-Stone carry chain
 synth -top $design -flatten -booth -noabc -extra-map $carry_map
 
@@ -49,6 +60,13 @@ puts $channel "set_driving_cell BUFx4_ASAP7_75t_L"
 puts $channel "set_load 3.898"
 close $channel
 abc -script $abc_script -D $core_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+
+# Datapath modules back into their units
+foreach module $datapath_modules {
+  setattr -mod -unset keep_hierarchy $module*
+}
+flatten
+hierarchy -top $design
 
 setundef -zero
 splitnets

@@ -140,20 +140,47 @@ module dea_basis (
   // power p = |z|^2 >>> 15, 0 to 65536
   logic signed [33:0] magnitude;
   logic [16:0]        power;
+  logic [16:0]        power_copy_inverted;
+  logic [16:0]        power_copy;
   logic [31:0]        x_power;
 
-  assign magnitude = ((34'(re_high) + 34'(im_high)) <<< 8) + 34'(re_low) + 34'(im_low);
+  // The four partial products are reduced in carry-save form and added once,
+  // which gives the same sum modulo 2^34 as the chain of additions.
+  function automatic logic [67:0] compress(input logic [33:0] x,
+                                           input logic [33:0] y,
+                                           input logic [33:0] z);
+    logic [33:0] carry;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, x ^ y ^ z};
+  endfunction
 
+  logic [33:0] magnitude_sum [2];
+  logic [33:0] magnitude_carry [2];
+
+  assign {magnitude_carry[0], magnitude_sum[0]} =
+    compress(34'(re_high) << 8, 34'(im_high) << 8, 34'(re_low));
+  assign {magnitude_carry[1], magnitude_sum[1]} =
+    compress(magnitude_sum[0], magnitude_carry[0], 34'(im_low));
+  assign magnitude = signed'(magnitude_sum[1] + magnitude_carry[1]);
+
+  // The power is registered twice, the second copy inverted so that
+  // synthesis keeps it. Each copy drives the two products of one part,
+  // which halves the fanout of every power bit.
   always_ff @(posedge clk) begin
     power <= magnitude[31:15];
+    power_copy_inverted <= ~magnitude[31:15];
     x_power <= x_square;
   end
+
+  assign power_copy = ~power_copy_inverted;
 
   // modulation partial products
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
   logic signed [9:0]  power_high;
   logic signed [8:0]  power_low;
+  logic signed [9:0]  power_copy_high;
+  logic signed [8:0]  power_copy_low;
   logic signed [25:0] re_product_high;
   logic signed [25:0] re_product_low;
   logic signed [25:0] im_product_high;
@@ -164,12 +191,14 @@ module dea_basis (
   assign x_im = x_power[31:16];
   assign power_high = signed'({1'b0, power[16:8]});
   assign power_low = signed'({1'b0, power[7:0]});
+  assign power_copy_high = signed'({1'b0, power_copy[16:8]});
+  assign power_copy_low = signed'({1'b0, power_copy[7:0]});
 
   always_ff @(posedge clk) begin
     re_product_high <= x_re * power_high;
     re_product_low <= x_re * power_low;
-    im_product_high <= x_im * power_high;
-    im_product_low <= x_im * power_low;
+    im_product_high <= x_im * power_copy_high;
+    im_product_low <= x_im * power_copy_low;
     x_product <= x_power;
   end
 

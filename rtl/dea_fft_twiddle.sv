@@ -188,6 +188,46 @@ module dea_fft_twiddle #(
     endcase
   endfunction
 
+  // A sample times a signed six-bit piece, as five gated rows of the sample,
+  // the complemented sample for the sign bit and the one that completes its
+  // negation, reduced in carry-save form and added once. The product fits in
+  // PW bits, so the sum modulo 2^PW is exact. The Booth multipliers that
+  // synthesis builds for these narrow products recode the sample instead and
+  // come out slower.
+  function automatic logic [2*PW-1:0] compress(input logic [PW-1:0] x,
+                                               input logic [PW-1:0] y,
+                                               input logic [PW-1:0] z);
+    logic [PW-1:0] carry;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [PW-1:0] times_piece(input logic signed [W-1:0] x,
+                                                input logic signed [5:0] p);
+    logic [PW-1:0] extended;
+    logic [PW-1:0] row [7];
+    logic [PW-1:0] level1 [5];
+    logic [PW-1:0] level2 [4];
+    logic [PW-1:0] level3 [3];
+    logic [PW-1:0] level4 [2];
+    extended = PW'(x);
+    for (int j = 0; j < 5; j++) begin
+      row[j] = p[j] ? extended << j : '0;
+    end
+    row[5] = p[5] ? ~(extended << 5) : '0;
+    row[6] = PW'(p[5]);
+    {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
+    {level1[3], level1[2]} = compress(row[3], row[4], row[5]);
+    level1[4] = row[6];
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+    level2[3] = level1[4];
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    return level4[0] + level4[1];
+  endfunction
+
   logic signed [PW-1:0] rr [3];
   logic signed [PW-1:0] ii [3];
   logic signed [PW-1:0] ri [3];
@@ -195,10 +235,10 @@ module dea_fft_twiddle #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      rr[k] <= sample_re * piece(w_re, k);
-      ii[k] <= sample_im * piece(w_im, k);
-      ri[k] <= sample_copy_re * piece(w_im_copy, k);
-      ir[k] <= sample_copy_im * piece(w_re_copy, k);
+      rr[k] <= times_piece(sample_re, piece(w_re, k));
+      ii[k] <= times_piece(sample_im, piece(w_im, k));
+      ri[k] <= times_piece(sample_copy_re, piece(w_im_copy, k));
+      ir[k] <= times_piece(sample_copy_im, piece(w_re_copy, k));
     end
   end
 

@@ -37,6 +37,7 @@ module dea_solver #(
   localparam int SPACING = (32 + LANES - 1) / LANES;
   localparam int SLOT_TO_WRITE = 61;
   localparam int BIN_LATENCY = SPACING + SLOT_TO_WRITE;
+  localparam int NORMALISE_GROUPS = 8;
 
   function automatic int lane_offset(input int lane);
     return (32 * lane + LANES - 1) / LANES;
@@ -62,12 +63,14 @@ module dea_solver #(
     end
   end
 
+  // The lanes decode their operations from the next phase into registers,
+  // so the next phase is formed here, once for the counter and the lanes.
+  logic [4:0] round_phase_next;
+
+  assign round_phase_next = (!rst_n || clear || !active_q) ? 5'd0 : round_phase + 5'd1;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear || !active_q) begin
-      round_phase <= '0;
-    end else begin
-      round_phase <= round_phase + 5'd1;
-    end
+    round_phase <= round_phase_next;
   end
 
   assign active = active_q;
@@ -193,13 +196,31 @@ module dea_solver #(
     end
   end
 
+  // The exponent steers the shifts of all 16 terms. Each group of two terms
+  // is normalised by its own instance, which keeps its own copy of the
+  // exponent register, loaded with raw_exponent_q. Synthesis maps the
+  // instances apart, so the copies stay apart and each drives two terms.
   logic [383:0] token_terms;
+  logic exponent_load;
 
-  dea_solver_normalise u_normalise (
-    .record   (raw_record_q),
-    .exponent (raw_exponent_q),
-    .terms    (token_terms)
-  );
+  assign exponent_load = !take_oob && read_arrives;
+
+  for (genvar group = 0; group < NORMALISE_GROUPS; group++) begin : g_normalise
+    localparam int TERMS = 16 / NORMALISE_GROUPS;
+
+    // Term 9 is the imaginary part of a23, which the lanes take negated as
+    // that of a32 = conj(a23).
+    dea_solver_normalise #(
+      .TERMS  (TERMS),
+      .NEGATE (TERMS'(((16'd1 << 9) >> (TERMS * group))))
+    ) u_normalise (
+      .clk           (clk),
+      .load          (exponent_load),
+      .exponent_next (merged_length),
+      .record        (raw_record_q[32 * TERMS * group +: 32 * TERMS]),
+      .terms         (token_terms[24 * TERMS * group +: 24 * TERMS])
+    );
+  end
 
   // lanes and the shared reciprocal
   logic [LANES-1:0] pivot_valid;
@@ -228,6 +249,7 @@ module dea_solver #(
       .clear          (clear),
       .running        (active_q),
       .round_phase    (round_phase),
+      .round_phase_next (round_phase_next),
       .token_valid    (raw_valid_q),
       .token_oob      (raw_oob_q),
       .token_band     (raw_band_q),

@@ -268,25 +268,35 @@ module dea_solver_cmac #(
   end
 
   // add
-  logic signed [WIDE-1:0] base_re;
-  logic signed [WIDE-1:0] base_im;
+  // Both differences are formed and the result chosen after them, so the
+  // chain and product-only selects, which fan out to every result bit, are
+  // buffered while the subtractors run.
+  logic signed [WIDE-1:0] chained_re;
+  logic signed [WIDE-1:0] chained_im;
+  logic signed [WIDE-1:0] based_re;
+  logic signed [WIDE-1:0] based_im;
   logic signed [WIDE-1:0] sum_re;
   logic signed [WIDE-1:0] sum_im;
   logic signed [WIDE-1:0] result_re_q;
   logic signed [WIDE-1:0] result_im_q;
 
+  assign chained_re = result_re_q - shifted_re_q;
+  assign chained_im = result_im_q - shifted_im_q;
+  assign based_re = base_re_q - shifted_re_q;
+  assign based_im = base_im_q - shifted_im_q;
+
   always_comb begin
-    if (chain_q[STAGES-1]) begin
-      base_re = result_re_q;
-      base_im = result_im_q;
+    if (product_only_q[STAGES-1]) begin
+      sum_re = shifted_re_q;
+      sum_im = shifted_im_q;
+    end else if (chain_q[STAGES-1]) begin
+      sum_re = chained_re;
+      sum_im = chained_im;
     end else begin
-      base_re = base_re_q;
-      base_im = base_im_q;
+      sum_re = based_re;
+      sum_im = based_im;
     end
   end
-
-  assign sum_re = product_only_q[STAGES-1] ? shifted_re_q : base_re - shifted_re_q;
-  assign sum_im = product_only_q[STAGES-1] ? shifted_im_q : base_im - shifted_im_q;
 
   always_ff @(posedge clk) begin
     result_re_q <= sum_re;

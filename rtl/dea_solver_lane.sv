@@ -15,6 +15,7 @@ module dea_solver_lane #(
   input  logic               clear,
   input  logic               running,
   input  logic [4:0]         round_phase,
+  input  logic [4:0]         round_phase_next,
 
   input  logic               token_valid,
   input  logic               token_oob,
@@ -79,63 +80,75 @@ module dea_solver_lane #(
   localparam logic [4:0] OP_W1B = 5'd20;
 
   logic [4:0] phase;
+  logic [4:0] phase_next;
   logic cur;
   logic [4:0] op;
   logic op_late;
+  logic [4:0] op_next;
+  logic op_late_next;
   logic op_ctx;
 
   assign phase = round_phase - 5'(OFFSET);
+  assign phase_next = round_phase_next - 5'(OFFSET);
+
+  // The operation is decoded from the next phase into a register, so that in
+  // each cycle it is the operation of the current phase, without the decode
+  // in front of the operand selects.
+  always_ff @(posedge clk) begin
+    op <= op_next;
+    op_late <= op_late_next;
+  end
 
   always_comb begin
-    op = OP_NONE;
-    op_late = 1'b0;
-    case (phase)
-      5'd9: op = OP_L21;
-      5'd10: op = OP_L31;
-      5'd14: op = OP_D2;
-      5'd15: op = OP_V32;
-      5'd17: op = OP_Z2;
-      5'd18: op = OP_D3A;
-      5'd19: op = OP_Z3A;
-      5'd24: op = OP_Y1;
-      5'd26: op = OP_L32;
-      5'd27: op = OP_Y2;
-      5'd29: op = OP_RESA;
-      5'd31: op = OP_D3;
+    op_next = OP_NONE;
+    op_late_next = 1'b0;
+    case (phase_next)
+      5'd9: op_next = OP_L21;
+      5'd10: op_next = OP_L31;
+      5'd14: op_next = OP_D2;
+      5'd15: op_next = OP_V32;
+      5'd17: op_next = OP_Z2;
+      5'd18: op_next = OP_D3A;
+      5'd19: op_next = OP_Z3A;
+      5'd24: op_next = OP_Y1;
+      5'd26: op_next = OP_L32;
+      5'd27: op_next = OP_Y2;
+      5'd29: op_next = OP_RESA;
+      5'd31: op_next = OP_D3;
       // cycles 32 to 55 of the previous bin
       5'd0: begin
-        op = OP_Z3;
-        op_late = 1'b1;
+        op_next = OP_Z3;
+        op_late_next = 1'b1;
       end
       5'd2: begin
-        op = OP_RESB;
-        op_late = 1'b1;
+        op_next = OP_RESB;
+        op_late_next = 1'b1;
       end
       5'd11: begin
-        op = OP_Y3;
-        op_late = 1'b1;
+        op_next = OP_Y3;
+        op_late_next = 1'b1;
       end
       5'd12: begin
-        op = OP_W3;
-        op_late = 1'b1;
+        op_next = OP_W3;
+        op_late_next = 1'b1;
       end
       5'd16: begin
-        op = OP_W2;
-        op_late = 1'b1;
+        op_next = OP_W2;
+        op_late_next = 1'b1;
       end
       5'd20: begin
-        op = OP_RES;
-        op_late = 1'b1;
+        op_next = OP_RES;
+        op_late_next = 1'b1;
       end
       5'd22: begin
-        op = OP_W1A;
-        op_late = 1'b1;
+        op_next = OP_W1A;
+        op_late_next = 1'b1;
       end
       5'd23: begin
-        op = OP_W1B;
-        op_late = 1'b1;
+        op_next = OP_W1B;
+        op_late_next = 1'b1;
       end
-      default: op = OP_NONE;
+      default: op_next = OP_NONE;
     endcase
   end
 
@@ -196,7 +209,7 @@ module dea_solver_lane #(
       a13_re_q <= token_terms[144 +: 24];
       a13_im_q <= token_terms[168 +: 24];
       a32_re_q <= token_terms[192 +: 24];
-      a32_im_q <= -token_terms[216 +: 24];
+      a32_im_q <= token_terms[216 +: 24];
       c1_re_q <= token_terms[240 +: 24];
       c1_im_q <= token_terms[264 +: 24];
       c2_re_q <= token_terms[288 +: 24];

@@ -50,32 +50,44 @@ module dea_solver_reciprocal #(
   // A pivot that is not positive belongs to a bin already below the floor,
   // so any value will do and we take 1.
   logic [22:0] magnitude;
-  logic [22:0] fraction_q;
+
+  // The count runs on the pivot's own bits, beside the sign test: a zero
+  // pivot counts 22 like the 1 that replaces it, and a negative one is
+  // given 22 after the count.
+  logic [4:0] leading_bits;
 
   assign magnitude = (pivot > 24'sd0) ? pivot[22:0] : 23'd1;
 
   always_comb begin
-    leading = 5'd22;
+    leading_bits = 5'd22;
     for (int bit_index = 0; bit_index < 23; bit_index++) begin
-      if (magnitude[bit_index]) begin
-        leading = 5'(22 - bit_index);
+      if (pivot[bit_index]) begin
+        leading_bits = 5'(22 - bit_index);
       end
     end
   end
 
+  assign leading = pivot[23] ? 5'd22 : leading_bits;
+
+  // The shift itself waits for stage 2, where the table is short.
+  logic [22:0] magnitude_q;
+
   always_ff @(posedge clk) begin
-    fraction_q <= magnitude << leading;
+    magnitude_q <= magnitude;
   end
 
-  // stage 2: seed table
+  // stage 2: normalised fraction and seed table
+  logic [22:0] fraction;
   logic [8:0] seed_value;
   logic [21:0] base_value;
   logic [8:0] seed_q;
   logic [21:0] base_q;
   logic [22:0] fraction2_q;
 
+  assign fraction = magnitude_q << shift_q[0];
+
   always_comb begin
-    case (fraction_q[21:16])
+    case (fraction[21:16])
       6'd0: seed_value = 9'd508;
       6'd1: seed_value = 9'd500;
       6'd2: seed_value = 9'd493;
@@ -148,7 +160,7 @@ module dea_solver_reciprocal #(
   // of the product f[22:10] * y0 is a constant per entry. This table holds
   // 2^22 minus that share, which leaves a 6 x 9 multiply for stage 3.
   always_comb begin
-    case (fraction_q[21:16])
+    case (fraction[21:16])
       6'd0: base_value = 22'd2113536;
       6'd1: base_value = 22'd2114304;
       6'd2: base_value = 22'd2111872;
@@ -220,19 +232,58 @@ module dea_solver_reciprocal #(
   always_ff @(posedge clk) begin
     seed_q <= seed_value;
     base_q <= base_value;
-    fraction2_q <= fraction_q;
+    fraction2_q <= fraction;
   end
 
   // stage 3: first error term, 2 - f * y0 in Q1.21
-  logic [14:0] seed_product;
+  // Modulo 2^22, -(y0 << k) is (~y0 << k) + 2^k, and the 2^k of the set
+  // bits of the six-bit factor add up to the factor itself. So the base, the
+  // factor and the six gated rows of ~y0 are reduced in carry-save form and
+  // added once, instead of a multiply followed by a subtraction.
+  // Three rows to two, modulo 2^42; narrower sums take the low bits.
+  function automatic logic [83:0] compress(input logic [41:0] x,
+                                           input logic [41:0] y,
+                                           input logic [41:0] z);
+    logic [41:0] carry;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, x ^ y ^ z};
+  endfunction
+
+  logic [5:0] factor;
+  logic [21:0] seed_inverted;
+  logic [41:0] row [8];
+  logic [41:0] level1 [6];
+  logic [41:0] level2 [4];
+  logic [41:0] level3 [3];
+  logic [41:0] level4 [2];
+  logic [41:0] error0_sum;
   logic [21:0] error0_q;
   logic [8:0] seed3_q;
   logic [22:0] fraction3_q;
 
-  assign seed_product = fraction2_q[15:10] * seed_q;
+  assign factor = fraction2_q[15:10];
+  assign seed_inverted = ~{13'd0, seed_q};
+
+  for (genvar k = 0; k < 6; k++) begin : g_seed_row
+    assign row[k] = factor[k] ? 42'(seed_inverted) << k : 42'd0;
+  end
+  assign row[6] = 42'(base_q);
+  assign row[7] = 42'(factor);
+
+  assign {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
+  assign {level1[3], level1[2]} = compress(row[3], row[4], row[5]);
+  assign level1[4] = row[6];
+  assign level1[5] = row[7];
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+  assign level3[2] = level2[3];
+  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+
+  assign error0_sum = level4[0] + level4[1];
 
   always_ff @(posedge clk) begin
-    error0_q <= base_q - 22'(seed_product);
+    error0_q <= error0_sum[21:0];
     seed3_q <= seed_q;
     fraction3_q <= fraction2_q;
   end
@@ -240,26 +291,48 @@ module dea_solver_reciprocal #(
   // stage 4: first estimate in Q1.14
   logic [30:0] estimate_product;
   logic [15:0] estimate_q;
-  logic [22:0] fraction4_q;
+  logic [27:0] fraction4_negated_q;
 
-  assign estimate_product = seed3_q * error0_q;
+  // nine gated rows of e0, reduced in carry-save form and added once
+  logic [41:0] estimate_row [9];
+  logic [41:0] estimate_level1 [6];
+  logic [41:0] estimate_level2 [4];
+  logic [41:0] estimate_level3 [3];
+  logic [41:0] estimate_level4 [2];
+  logic [41:0] estimate_sum;
 
+  for (genvar k = 0; k < 9; k++) begin : g_estimate_row
+    assign estimate_row[k] = seed3_q[k] ? 42'(error0_q) << k : 42'd0;
+  end
+
+  assign {estimate_level1[1], estimate_level1[0]} = compress(estimate_row[0], estimate_row[1], estimate_row[2]);
+  assign {estimate_level1[3], estimate_level1[2]} = compress(estimate_row[3], estimate_row[4], estimate_row[5]);
+  assign {estimate_level1[5], estimate_level1[4]} = compress(estimate_row[6], estimate_row[7], estimate_row[8]);
+  assign {estimate_level2[1], estimate_level2[0]} = compress(estimate_level1[0], estimate_level1[1], estimate_level1[2]);
+  assign {estimate_level2[3], estimate_level2[2]} = compress(estimate_level1[3], estimate_level1[4], estimate_level1[5]);
+  assign {estimate_level3[1], estimate_level3[0]} = compress(estimate_level2[0], estimate_level2[1], estimate_level2[2]);
+  assign estimate_level3[2] = estimate_level2[3];
+  assign {estimate_level4[1], estimate_level4[0]} = compress(estimate_level3[0], estimate_level3[1], estimate_level3[2]);
+  assign estimate_sum = estimate_level4[0] + estimate_level4[1];
+  assign estimate_product = estimate_sum[30:0];
+
+  // Stage 5 keeps bits 27 to 12 of 2^37 - f * y1, which depend only on the
+  // product modulo 2^28, where 2^37 vanishes. So we register -f modulo 2^28
+  // here, beside the estimate, and stage 5 is a single multiply.
   always_ff @(posedge clk) begin
     estimate_q <= estimate_product[30:15];
-    fraction4_q <= fraction3_q;
+    fraction4_negated_q <= 28'd0 - {5'd0, fraction3_q};
   end
 
   // stage 5: second error term, 1 - f * y1 in Q.25
-  logic [38:0] check_product;
-  logic signed [39:0] error1_full;
+  logic [27:0] error1_low;
   logic signed [15:0] error1_q;
   logic [15:0] estimate5_q;
 
-  assign check_product = fraction4_q * estimate_q;
-  assign error1_full = 40'sh2000000000 - signed'({1'b0, check_product});
+  assign error1_low = fraction4_negated_q * estimate_q;
 
   always_ff @(posedge clk) begin
-    error1_q <= 16'(error1_full >>> 12);
+    error1_q <= error1_low[27:12];
     estimate5_q <= estimate_q;
   end
 
@@ -277,10 +350,14 @@ module dea_solver_reciprocal #(
   // stage 7: mantissa in Q1.22, clamped below 2.0
   // The estimate enters at bit 25, so one shift of the whole sum gives
   // (y1 << 8) + (correction >> 17) with the same rounding.
+  // The three terms are reduced to two in carry-save form and added once.
   logic signed [41:0] mantissa_full;
   logic [24:0] mantissa_sum;
+  logic [41:0] mantissa_pair [2];
 
-  assign mantissa_full = signed'({1'b0, estimate6_q, 25'd0}) + (42'(correction_high_q) <<< 8) + 42'(signed'({1'b0, correction_low_q}));
+  assign {mantissa_pair[1], mantissa_pair[0]} =
+    compress({1'b0, estimate6_q, 25'd0}, 42'(correction_high_q) << 8, 42'({1'b0, correction_low_q}));
+  assign mantissa_full = signed'(mantissa_pair[0] + mantissa_pair[1]);
   assign mantissa_sum = 25'(mantissa_full >>> 17);
 
   assign out_valid = valid_q[STAGES-1];

@@ -139,8 +139,11 @@ Every sample goes through the same pipeline, whatever its stream, and
      - z.re and z.im each times the signed high byte and the unsigned low
        byte of itself
    * - 3
-     - ``p`` (17 bits, 0 to 65536)
-     - ``p = (z.re² + z.im²) >>> 15``
+     - ``p`` (17 bits, 0 to 65536), in two copies
+     - ``p = (z.re² + z.im²) >>> 15``; the four partial products are reduced
+       in carry-save form and added once, and the second copy of p is
+       inverted so that synthesis keeps it; p drives the products of x.re,
+       the copy those of x.im
    * - 4
      - four partial products, 16x9 and 16x8
      - x.re and x.im each times ``p[16:8]`` and ``p[7:0]``
@@ -321,7 +324,11 @@ after placement.
 Each 16-bit coefficient is cut into a signed top piece (bits 15 to 10) and
 two unsigned 5-bit pieces (bits 9 to 5 and 4 to 0), which gives twelve
 partial products of the data width by 6 bits. The short products keep each
-multiplier and its carry chain within one cycle. After the input register,
+multiplier and its carry chain within one cycle. Each is written as five
+gated rows of the sample, the complemented sample for the sign bit and the
+one that completes its negation, reduced in carry-save form and added once;
+the Booth multipliers that synthesis builds for these narrow products recode
+the sample instead and are slower. After the input register,
 four registered stages follow one another:
 
 .. list-table::

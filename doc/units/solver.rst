@@ -9,8 +9,10 @@ one 256-bit result record per bin, in bin order.
 
 The work is spread over ``LANES`` lanes (1, 2 or 3). Each lane has its own
 complex-MAC and runs the same fixed 32-cycle schedule, and the lanes start
-their bins at evenly spread phases of a 32-cycle round. One pipelined
-reciprocal unit serves all lanes. Every bin takes one slot, in band or not,
+their bins at evenly spread phases of a 32-cycle round. Each lane decodes
+its operation from the next phase of the round into a register, so the
+operation of a phase is at hand in that phase without a decode in front of
+the operand selects. One pipelined reciprocal unit serves all lanes. Every bin takes one slot, in band or not,
 so a result always leaves a fixed number of cycles after its slot and the
 writes come out in bin order without reordering.
 
@@ -117,6 +119,13 @@ below 23, which is exact, and right otherwise. The limit is symmetric so that
 a lane can negate any operand. Saturation only acts on the few units by which
 rounding in the accumulator can break Cauchy-Schwarz.
 
+The exponent steers the shifts of all 16 terms, so the normaliser is built
+as eight groups of two terms, each with its own copy of the exponent
+register, loaded with the record. Synthesis maps the groups apart, so the
+copies are not merged and each exponent bit drives only two terms. The group
+of a23 also negates its imaginary part, which the lanes take as that of
+a32 = conj(a23), so the negation is mapped together with the shift.
+
 So the largest of R11, R22, R33 and Py lands in [2^22, 2^23), and the
 operands read as Q0.23 numbers of magnitude below 1. We write a11, a22, a33,
 p for the normalised diagonal and Py, a12, a13, a23 for the upper triangle of
@@ -171,15 +180,22 @@ Over all 2^22 values of f, m is within 1.68 LSB of 2^45 / f, a relative error
 of 4·10⁻⁷. One Newton step would need a seed of about 11 bits, a table of
 about 2,048 entries, for the same precision.
 
-The unit has seven stages: normalise, table, e0, y1, e1, the partial products
-of y1·e1, and m. The last stage has no register of its own and ends in the
-lane's mantissa register, so a lane issues a pivot in cycle t and holds its
+The unit has seven stages: leading-zero count, normalising shift and table,
+e0, y1, e1, the partial products of y1·e1, and m. The last stage has no
+register of its own and ends in the lane's mantissa register, so a lane issues a pivot in cycle t and holds its
 reciprocal from cycle t + 7, within the 8 cycles that the architecture
-allows. Two steps are rearranged to shorten the logic, with the same results:
+allows. Some steps are rearranged to shorten the logic, with the same results:
 
 * The top seven bits of f >> 10 are 1 and the table index i, so a second
   64-entry table holds ``2^22 − T[i]·(4096 + 64·i)`` and e0 needs only the
-  6 x 9 product ``f[15:10]·y0``.
+  6 x 9 product ``f[15:10]·y0``. Modulo 2^22, ``−(y0 << k)`` is
+  ``(~y0 << k) + 2^k``, so e0 is the base, ``f[15:10]`` and six gated rows of
+  ``~y0``, reduced in carry-save form and added once.
+* The first stage registers the magnitude and its leading-zero count; the
+  shift by s is made in the second stage, ahead of the table.
+* e1 keeps bits 27 to 12 of ``2^37 − f·y1``, which depend only on the product
+  modulo 2^28, where 2^37 vanishes. The y1 stage registers ``−f`` modulo 2^28
+  beside y1, so the e1 stage is the single product ``(−f)·y1`` modulo 2^28.
 * y1·e1 is formed as two products, split at bit 8 of e1, and m is
   ``((y1 << 25) + y1·e1) >> 17``, which rounds exactly as step 3.
 
@@ -358,7 +374,9 @@ cut into short steps to fit the core clock at the slow corner:
      - 49-bit addition, arithmetic right shift, addend shifted left
      - shifted product and base
    * - 4
-     - base minus shifted product, or the previous result when chained
+     - base minus shifted product and previous result minus shifted
+       product, one of them or the shifted product chosen after the
+       subtractions
      - result, 50 bits
    * - 5
      - 24-bit saturation in the lane
