@@ -5,7 +5,7 @@ SIGNOFF_JOBS = 8
 XCHECK_DIR = build/xcheck
 XCHECK_SOURCES = tb/xcheck_tb.sv $(wildcard rtl/*.sv) $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v)
 
-.PHONY: vectors check-vectors bench function xcheck xcheck-bad early signoff-early ci
+.PHONY: vectors check-vectors bench function xcheck xcheck-bad early signoff ci
 
 # Testbench vectors, regenerated into build and compared with the committed ones
 vectors:
@@ -14,7 +14,7 @@ vectors:
 check-vectors:
 	rm -rf build/vectors
 	python3 tests/gen_cases.py --out build/vectors
-	diff -r tests/cases build/vectors --exclude='floorplan_bad*'
+	diff -r tests/cases build/vectors --exclude='*_bad.tcl'
 
 # Bench on the RTL through the sign-off command
 bench:
@@ -42,6 +42,17 @@ xcheck-bad: $(XCHECK_DIR)/xcheck.vvp
 
 # Constraints and taps of the placed design
 early: $(FLOW_DIR)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --early $(FLOW_DIR)/4_place.odb --out build/signoff/early
+
+# The routed block through the whole sign-off and the project's own scripts.
+# Every part runs even when an earlier one fails, so that each gives its figures.
+signoff: $(FLOW_DIR)/9_final.gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out build/signoff/full || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FLOW_DIR)/9_final.odb || status=1; \
+	$(MAKE) clock-tree || status=1; \
+	$(MAKE) vt-share || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
 
 ci: function xcheck xcheck-bad check-vectors flow-ci early

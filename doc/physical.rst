@@ -387,10 +387,37 @@ on this kit. Both masters have only QN, so the function keeps its polarity.
 Flops under an instance named ``u_sync*`` are the synchronisers' and stay
 plain, as does the reset synchroniser's ``DFFASRHQN``. SE of every scan flop
 and of every clock gate goes to ``scan_en``. Synthesis inserted its clock
-gates with SE tied low, and the scan stage moves them. The chains are
-stitched in a later stage: 16 chains, chains 0 to 13 on ``core_clk`` and 14
-and 15 on ``fabric_clk``, none mixing clocks and none ending on a
-synchroniser. Until then SI pins are open and ``scan_out`` is tied low.
+gates with SE tied low, and the scan stage moves them.
+
+The chains are stitched after placement by ``flow/stitch.tcl``, so that
+their order follows the cells' places. There are 16 chains, chains 0 to 13
+on ``core_clk`` and 14 and 15 on ``fabric_clk``. Each flop's domain is found
+by tracing its clock pin back through clock gates, buffers and inverters to
+the clock port, so no chain mixes clocks, and the synchronisers are in no
+chain, so none ends on one. Each domain is cut into bands ten rows tall,
+walked as a snake from band to band and split into runs of equal length.
+``scan_in[i]`` drives the first SI of chain i, and the last flop's QN drives
+``scan_out[i]``. SDFH has only QN, so every flop inverts the shifted bit.
+The stage writes the chain order to ``build/flow/scan_chains.txt``, one
+line for each flop, which the shift simulation reads.
+
+On the trial netlist the core chains hold 1,130 or 1,131 flops and the
+fabric chains 118 and 119, 16,066 flops in all. The 16 flops left out are
+the 14 crossing synchroniser stages and the two stages of the reset
+synchroniser.
+
+``make scan-shift`` writes the netlist of a database (by default the
+stitched one, in ``make signoff`` the final one) and simulates it in
+Verilator with the platform's cell models. With ``test_mode`` and
+``scan_en`` high and both clocks at 10 ns, a random stream longer than the
+longest chain is shifted into all 16 chains. Each ``scan_out`` must give the
+stream back, delayed by its chain's length and inverted once a flop, and
+over 16 cycles every flop must hold the bit that its place in the order file
+predicts. Then both resets are asserted, ``test_mode`` falls, the resets are
+released and four AHB reads in functional mode must return the reset
+values. ``make scan-shift-bad`` swaps two flops of chain 0 in a copy of the
+order file and exchanges the two fabric chains in another, and passes only
+when both runs fail.
 
 Checks
 ======
@@ -410,8 +437,13 @@ these:
   or MY, macros on the grid, fixed and inside the L, no row inside a halo,
   12 um of clear rows in front of every pin edge, each port group on its
   edge and layer, no signal wire above M7, scan flops and scan enables, and
-  the chain count once chains exist.
+  the chains on the stitched database: each from ``scan_in[i]`` to
+  ``scan_out[i]`` through buffers only, every scan flop on exactly one chain,
+  no synchroniser on any, one clock a chain, and lengths within a domain
+  that differ by one flop at most (one core chain may hold three more, for
+  the clip-drop revision's flops).
 
 ``make check-floorplan-bad`` turns a macro upside down, pushes an
-accumulator macro into its channel and moves a capture pin to the top edge,
-and passes only when the check fails on all three.
+accumulator macro into its channel, moves a capture pin to the top edge,
+crosses the SI nets of chains 0 and 14 and ties ``scan_out[15]`` low, and
+passes only when the check fails on each of them.

@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
     }
   }
   set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
     odb::dbInst_destroy $inst
     if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net

@@ -28,10 +28,13 @@ set core_period 1017.25
 
 # Libraries: LVT is the base flavour and the only one mapped so far
 set vt_flavours {LVT}
-proc liberty_files {corner} {
+proc liberty_files {corner {flavours ""}} {
   global lib_dir vt_flavours
+  if {$flavours eq ""} {
+    set flavours $vt_flavours
+  }
   set files {}
-  foreach vt $vt_flavours {
+  foreach vt $flavours {
     lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
       $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
       $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
@@ -43,6 +46,27 @@ proc liberty_files {corner} {
 set seq_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 # The SDC's port driver is an RVT buffer, so its view is read for timing only.
 set driver_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# Timing repair from the clock tree on may swap to SLVT, up to the
+# specification's share of 28 % of cells.
+set repair_flavours {LVT SLVT}
+set slvt_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Both corners at once, for repair. The macros have one typical view, read
+# into each corner.
+proc read_corners {} {
+  global lib_dir repair_flavours macro_liberty
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [liberty_files $corner $repair_flavours] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+    foreach lib $macro_liberty {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
 
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
 set macro_liberty {}
@@ -122,3 +146,56 @@ set route_layer_min M2
 # Placement
 set place_density 0.60
 set tie_separation 0.5
+
+# A later stage's session: database, both corners, functional constraints
+# and the wire models, with the scan inputs free for the repairs.
+proc open_stage {database {tree_built 1}} {
+  global sdc_func platform clock_wire_layer route_layer_min signal_layer_max dont_use slvt_lef
+  read_db $database
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $slvt_lef
+  }
+  read_corners
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc_func
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal $route_layer_min-$signal_layer_max -clock M4-$signal_layer_max
+  set_dont_use [get_lib_cells [concat $dont_use *_ASAP7_75t_R]]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
+
+# Worst slack at each corner and the worst paths, in functional mode
+proc report_corners {stage} {
+  global report_dir
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  set timing [open $report_dir/${stage}_timing.txt w]
+  foreach corner {SS FF} {
+    puts $timing [format "%-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+  }
+  close $timing
+  report_checks -path_delay max -corner SS -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+    -fields {fanout cap slew} > $report_dir/${stage}_paths.txt
+  report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+    >> $report_dir/${stage}_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
+}
+
+# Clock tree
+# Clock wires go on M5, whose resistance is a third of the platform's estimate.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set hold_buffer BUFx2_ASAP7_75t_L
+set setup_margin 0
+set hold_margin 10
+
+# Routing
+set route_threads 8
+set antenna_iterations 3
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -313,37 +313,214 @@ result [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] "scan flops" \
 result [expr {[llength $scanned_synchronisers] == 0}] "scan flops" "synchronisers in scan: [llength $scanned_synchronisers]"
 result [expr {$open_enables == 0}] "scan enable" "$open_enables SE pins not reached from scan_en"
 
-if {$connected_inputs == 0} {
-  puts "NOTE scan chains: not stitched yet, count not judged"
+# Scan chains
+# A stitched or later database must have chains. The placed one may not yet.
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set check_chains $::env(CHECK_CHAINS)
 } else {
-  set chains 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set reaches 0
-    set visited {}
-    set nets [list $net]
-    while {[llength $nets] && !$reaches} {
-      set current [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-          set reaches 1
-        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend nets [$output getNet]
-            }
+  set check_chains [expr {[file tail $database] ne "4_place.odb"}]
+}
+
+# Scan inputs and scan outputs reached from a net through buffers and hold cells
+proc scan_successors {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $iterm
+        }
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
           }
         }
       }
     }
-    incr chains $reaches
   }
-  result [expr {$chains == $scan_chain_count && $connected_inputs == $scan_flops}] "scan chains" \
-    "$chains chains from scan_in, $connected_inputs of $scan_flops SI pins connected"
+  return $found
+}
+
+# Clock port of a flop, back through clock gates, buffers and inverters
+proc clock_port {inst} {
+  global clock_ports
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return "no clock"
+  }
+  set key [$net getName]
+  if {[dict exists $clock_ports $key]} {
+    return [dict get $clock_ports $key]
+  }
+  set port ""
+  while {$port eq ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+      }
+    }
+    if {$port ne ""} break
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      set port "undriven [$net getName]"
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set port "$master [plain_name $driver]"
+      break
+    }
+    if {$net eq "NULL"} {
+      set port "open input of [plain_name $driver]"
+    }
+  }
+  dict set clock_ports $key $port
+  return $port
+}
+set clock_ports {}
+
+if {$connected_inputs == 0} {
+  if {$check_chains} {
+    result 0 chains "no SDFH has its SI connected, so $database holds no chains"
+  } else {
+    puts "NOTE chains: not stitched yet, not judged"
+  }
+} else {
+  set chain_faults {}
+  set clock_faults {}
+  set chain_of {}
+  set lengths {}
+  set synchronisers_on_chains {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      lappend chain_faults "chain $chain has no scan_in or scan_out port"
+      lappend lengths 0
+      continue
+    }
+    if {[$scan_out getNet] ne "NULL"} {
+      foreach iterm [[$scan_out getNet] getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          lappend chain_faults "scan_out\[$chain\] on tie cell [plain_name [$iterm getInst]]"
+        }
+      }
+    }
+
+    set members {}
+    set net [$scan_in getNet]
+    set previous "scan_in\[$chain\]"
+    if {$net eq "NULL"} {
+      lappend chain_faults "scan_in\[$chain\] is open"
+    }
+    while {$net ne "NULL"} {
+      set next [scan_successors $net]
+      if {[llength $next] != 1} {
+        lappend chain_faults "chain $chain has [llength $next] next scan pins after $previous"
+        break
+      }
+      set next [lindex $next 0]
+      if {[string match *dbBTerm* $next]} {
+        if {[$next getName] ne "scan_out\[$chain\]"} {
+          lappend chain_faults "chain $chain ends on [$next getName]"
+        }
+        break
+      }
+      set inst [$next getInst]
+      if {[dict exists $chain_of [$inst getName]]} {
+        lappend chain_faults "chain $chain meets [plain_name $inst] of chain [dict get $chain_of [$inst getName]]"
+        break
+      }
+      dict set chain_of [$inst getName] $chain
+      lappend members $inst
+      set previous [plain_name $inst]
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {$net eq "NULL" && [llength $members]} {
+      lappend chain_faults "chain $chain stops at the open QN of $previous"
+    }
+    lappend lengths [llength $members]
+
+    set expected [expr {$chain < $scan_core_chains ? "core_clk" : "fabric_clk"}]
+    set clocks {}
+    foreach inst $members {
+      dict incr clocks [clock_port $inst]
+      if {[string match $scan_exclude_pattern [plain_name $inst]]} {
+        lappend synchronisers_on_chains [plain_name $inst]
+      }
+    }
+    if {[llength $members] && [dict keys $clocks] ne $expected} {
+      lappend clock_faults "chain $chain on $clocks, expected $expected"
+    }
+  }
+
+  set extra_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction index] && $index >= $scan_chain_count} {
+      incr extra_ports
+    }
+  }
+  result [expr {[llength $chain_faults] == 0 && $extra_ports == 0}] chains \
+    "chains 0 to [expr {$scan_chain_count - 1}] each from scan_in to scan_out, $extra_ports scan ports beyond, faults: [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : {none}}]"
+
+  set missing {}
+  set synchronisers 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [plain_name $inst]
+    if {[string match DFFASR* $master] || ([string match $scan_exclude_pattern $name] && [string match *DFF* $master])} {
+      incr synchronisers
+    } elseif {[string match SDFH* $master] && ![dict exists $chain_of [$inst getName]]} {
+      lappend missing $name
+    }
+  }
+  result [expr {[llength $missing] == 0 && [dict size $chain_of] > 0}] chains \
+    "[dict size $chain_of] SDFH on chains, [llength $missing] on none [lrange $missing 0 4]"
+  result [expr {[llength $synchronisers_on_chains] == 0}] chains \
+    "$synchronisers synchroniser flops, on chains: [expr {[llength $synchronisers_on_chains] ? [lrange $synchronisers_on_chains 0 4] : {none}}]"
+
+  result [expr {[llength $clock_faults] == 0}] "chain clock" \
+    "chains 0 to [expr {$scan_core_chains - 1}] on core_clk, the rest on fabric_clk, faults: [expr {[llength $clock_faults] ? [lrange $clock_faults 0 5] : {none}}]"
+
+  # The ECO adds three flops to the end of one core chain, so that one chain
+  # may run up to three flops longer than the other core chains.
+  set eco_chain_flops 3
+  foreach {clock first last extra} [list core_clk 0 [expr {$scan_core_chains - 1}] $eco_chain_flops \
+      fabric_clk $scan_core_chains [expr {$scan_chain_count - 1}] 0] {
+    set sorted [lsort -integer [lrange $lengths $first $last]]
+    set shortest [lindex $sorted 0]
+    set longest [lindex $sorted end]
+    set others [expr {[llength $sorted] > 1 ? [lindex $sorted end-1] : $shortest}]
+    set detail "$clock chains $first to $last hold $shortest to $longest flops"
+    if {$extra} {
+      append detail ", one may hold $extra more"
+    }
+    result [expr {$shortest > 0 && $others - $shortest <= 1 && $longest - $shortest <= 1 + $extra}] "chain length" $detail
+  }
 }
 
 if {$failures} {

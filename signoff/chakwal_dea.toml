@@ -3,10 +3,14 @@ include = "signoff/chakwal_dea.limits.toml"
 design = "design.json"
 patience = 4
 
+# A run in another build folder: signoff run ... -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/9_final.odb"
+gds = "$flow/9_final.gds"
 
 [[mode]]
 name = "func"

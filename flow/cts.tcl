@@ -1,0 +1,14 @@
+# Clock trees
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage $flow_dir/5_stitch.odb 0
+set_thread_count 4
+# The trees stay in LVT; SLVT is for repair only.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+global_connect
+write_db $flow_dir/6_tree.odb

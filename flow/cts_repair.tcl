@@ -1,0 +1,20 @@
+# Setup and hold repair at both corners on the built trees
+source [file join [file dirname [info script]] settings.tcl]
+
+# The SDC places its port delays at the mean clock arrival at the registers,
+# which from here on includes the tree.
+open_stage $flow_dir/6_tree.odb
+set_thread_count 4
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $flow_dir/6_cts.odb
+
+estimate_parasitics -placement
+report_corners cts
+report_clock_skew -digits 1 > $report_dir/cts_skew.txt

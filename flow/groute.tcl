@@ -1,0 +1,40 @@
+# Global routing, repair on its parasitics, antenna repair
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage $flow_dir/6_cts.odb
+set_thread_count 4
+
+# Routing
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $report_dir/groute_congestion.rpt
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+# Setup repair resizes and clones drivers, which left some nets over the
+# slew limit, so the electrical repair runs once more.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+
+# Antennas
+repair_antennas -iterations $antenna_iterations
+check_placement -verbose
+check_antennas -report_file $report_dir/groute_antennas.txt
+global_connect
+write_db $flow_dir/7_groute.odb
+
+estimate_parasitics -global_routing
+report_corners groute

@@ -1,0 +1,125 @@
+# Hand-off views and layout checks of the finished block, included by the Makefile
+
+FINAL_DB = $(FLOW_DIR)/9_final.odb
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEWS_SDC = $(FLOW_DIR)/func_no_driver.sdc
+SPEF_VIEW = $(VIEWS_DIR)/chakwal_dea.spef
+# The parasitics that the Liberty and SDC views are timed with. Set it empty
+# to time an unrouted copy on placement estimates while working on the scripts.
+TIMING_SPEF ?= $(SPEF_VIEW)
+
+VIEWS = $(VIEWS_DIR)/chakwal_dea.gds \
+  $(VIEWS_DIR)/chakwal_dea.lef \
+  $(VIEWS_DIR)/chakwal_dea.v \
+  $(VIEWS_DIR)/chakwal_dea_power.v \
+  $(VIEWS_DIR)/chakwal_dea_pins.csv \
+  $(SPEF_VIEW) \
+  $(VIEWS_DIR)/chakwal_dea_SS.lib \
+  $(VIEWS_DIR)/chakwal_dea_FF.lib \
+  $(VIEWS_DIR)/chakwal_dea_func.sdc \
+  $(VIEWS_DIR)/chakwal_dea_shift.sdc
+
+# Limits of the own layout checks
+CHECK_DB ?= $(FINAL_DB)
+# A routed database without a SPEF is extracted in each session.
+CHECK_SPEF ?=
+# The specification gives no figure for skew or insertion delay, so these
+# are working bounds, judged per clock at the flops and macro clock pins.
+CLOCK_SKEW_MAX_PS ?= 60
+CLOCK_INSERTION_MAX_PS ?= 400
+SLVT_MAX_PCT ?= 28
+# The floorplan check's band around the specification's 53 %
+UTILISATION_MIN ?= 0.43
+UTILISATION_MAX ?= 0.58
+
+.PHONY: views clock-tree vt-share clock-tree-bad vt-share-bad spef-unrouted-bad
+
+views: $(VIEWS)
+
+# Views
+$(VIEWS_DIR)/chakwal_dea.gds: $(FLOW_DIR)/9_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/chakwal_dea.lef $(VIEWS_DIR)/chakwal_dea.v $(VIEWS_DIR)/chakwal_dea_power.v $(VIEWS_DIR)/chakwal_dea_pins.csv &: \
+  $(FINAL_DB) flow/views.tcl $(SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs
+	$(TIME) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/views.log; exit 1)
+
+$(SPEF_VIEW): $(FINAL_DB) flow/views_spef.tcl flow/timing_session.tcl $(SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs
+	$(TIME) $(OPENROAD) flow/views_spef.tcl > $(FLOW_DIR)/logs/views_spef.log 2>&1 \
+	  || (tail -5 $(FLOW_DIR)/logs/views_spef.log; exit 1)
+
+# write_timing_model counts a port's driving cell into every arc, so the
+# Liberty views are written from a copy of the SDC without drivers.
+$(VIEWS_SDC): constraints/func.sdc
+	grep -v '^ *set_driving_cell' $< > $@
+
+# One corner a session, because with both loaded the fast view takes the
+# slow corner's clock-to-output.
+$(VIEWS_DIR)/chakwal_dea_%.lib: $(FINAL_DB) $(TIMING_SPEF) $(VIEWS_SDC) flow/views_liberty.tcl flow/timing_session.tcl $(SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs
+	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(TIMING_SPEF) \
+	  $(TIME) $(OPENROAD) flow/views_liberty.tcl > $(FLOW_DIR)/logs/views_liberty_$*.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/views_liberty_$*.log; exit 1)
+
+$(VIEWS_DIR)/chakwal_dea_%.sdc: $(FINAL_DB) $(TIMING_SPEF) constraints/%.sdc flow/views_sdc.tcl flow/timing_session.tcl $(SETTINGS)
+	mkdir -p $(FLOW_DIR)/logs
+	VIEWS_MODE=$* VIEWS_SPEF=$(TIMING_SPEF) \
+	  $(TIME) $(OPENROAD) flow/views_sdc.tcl > $(FLOW_DIR)/logs/views_sdc_$*.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/views_sdc_$*.log; exit 1)
+
+# Own layout checks
+# Both corners run even when the first fails, so that each prints its figures.
+clock-tree: $(VIEWS_SDC)
+	mkdir -p $(FLOW_DIR)/logs
+	status=0; for corner in SS FF; do \
+	  log=$(FLOW_DIR)/logs/clock_tree_$$corner.log; \
+	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_SDC=$(VIEWS_SDC) \
+	    CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) \
+	    $(TIME) $(OPENROAD) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|SS|FF|NOTE|CLOCK TREE|Error)' $$log || tail -5 $$log; \
+	done; exit $$status
+
+vt-share:
+	mkdir -p $(FLOW_DIR)/logs
+	CHECK_DB=$(CHECK_DB) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	  UTILISATION_MIN=$(UTILISATION_MIN) UTILISATION_MAX=$(UTILISATION_MAX) \
+	  $(OPENROAD) scripts/vt_share.tcl > $(FLOW_DIR)/logs/vt_share.log 2>&1 \
+	  || (tail -8 $(FLOW_DIR)/logs/vt_share.log; exit 1)
+	tail -5 $(FLOW_DIR)/logs/vt_share.log
+
+# Bad cases: each passes only when its check fails
+clock-tree-bad: $(VIEWS_SDC)
+	mkdir -p $(FLOW_DIR)/logs
+	! CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=SS CHECK_SDC=$(VIEWS_SDC) \
+	  CLOCK_SKEW_MAX_PS=1 CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) \
+	  $(OPENROAD) scripts/clock_tree.tcl > $(FLOW_DIR)/logs/clock_tree_bad.log 2>&1
+	grep -q "^FAIL SS core_clk skew" $(FLOW_DIR)/logs/clock_tree_bad.log
+	grep -q "^CLOCK TREE FAIL" $(FLOW_DIR)/logs/clock_tree_bad.log
+	! CHECK_DB=$(FLOW_DIR)/tests/missing.odb CHECK_CORNER=SS CHECK_SDC=$(VIEWS_SDC) \
+	  CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) \
+	  $(OPENROAD) scripts/clock_tree.tcl > $(FLOW_DIR)/logs/clock_tree_missing.log 2>&1
+	grep -q "no file" $(FLOW_DIR)/logs/clock_tree_missing.log
+	@echo "clock tree check failed on a 1 ps skew limit and on a missing database, as expected"
+
+vt-share-bad:
+	mkdir -p $(FLOW_DIR)/logs
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) tests/cases/vt_share_bad.tcl > $(FLOW_DIR)/logs/vt_share_bad_case.log 2>&1 \
+	  || (tail -5 $(FLOW_DIR)/logs/vt_share_bad_case.log; exit 1)
+	! CHECK_DB=$(FLOW_DIR)/tests/vt_share_bad.odb SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	  UTILISATION_MIN=$(UTILISATION_MIN) UTILISATION_MAX=$(UTILISATION_MAX) \
+	  $(OPENROAD) scripts/vt_share.tcl > $(FLOW_DIR)/logs/vt_share_bad.log 2>&1
+	grep -q "^FAIL SLVT share" $(FLOW_DIR)/logs/vt_share_bad.log
+	@echo "SLVT share check failed on the swapped copy, as expected"
+
+# The SPEF step must refuse a database without wires.
+spef-unrouted-bad: $(FINAL_DB)
+	mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) tests/cases/unrouted_bad.tcl > $(FLOW_DIR)/logs/unrouted_bad_case.log 2>&1 \
+	  || (tail -5 $(FLOW_DIR)/logs/unrouted_bad_case.log; exit 1)
+	! FLOW_DIR=$(FLOW_DIR)/tests/unrouted $(OPENROAD) flow/views_spef.tcl > $(FLOW_DIR)/logs/spef_unrouted.log 2>&1
+	grep -q "is not routed" $(FLOW_DIR)/logs/spef_unrouted.log
+	@echo "SPEF step refused the unrouted database, as expected"
