@@ -76,7 +76,7 @@ $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/9_gds.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/9_gds.log; exit 1)
 
-picture: $(FLOW_DIR)/4_place.odb
+picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 # Checks

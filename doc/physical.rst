@@ -13,48 +13,15 @@ size and rule that this document derives set once in ``flow/settings.tcl``.
 Outline
 =======
 
-The outline is sized so that the placed cells fill 53 % of the area left by
+The outline is sized so that the routed cells fill 53 % of the area left by
 the macros and their halos. The floorplan stage computes it from the
 synthesis netlist every time it runs and prints the steps to
-``build/flow/reports/outline.txt``. The figures below are from run
-``p5-flow-ci``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-     - Derivation
-   * - cell area after synthesis
-     - 17,338 um²
-     - standard cells in the netlist, LVT, SS Liberty
-   * - growth to placement
-     - 1.20
-     - scan swap (0.073 um² a flop, about 6 %) plus repair and hold buffers
-   * - area for cells
-     - 39,256 um²
-     - 17,338 × 1.20 / 0.53
-   * - macros with halos
-     - 17,270 um²
-     - 9 × (16.72 + 4)(84 + 4) + (8.36 + 4)(33.6 + 4) + (8.36 + 4)(28 + 4)
-   * - core area
-     - 56,526 um²
-     - sum of the two lines above
-   * - core box
-     - 263.52 × 263.52 um
-     - square of 56,526 / (1 − 0.40 × 0.45) = 262.6² um², rounded up to
-       2.16 um
-   * - die box
-     - 267.84 × 267.84 um
-     - core plus a margin of 2.16 um on each side
-   * - notch
-     - 107.136 × 120.96 um
-     - 0.40 of the die width on the 0.432 um grid, 0.45 of the die height
-       on the 2.16 um grid
-
-The 1.20 growth is the planning figure that the whole-flow runs must confirm:
-at global placement, before the clock tree and hold repair, run
-``p5-flow-ci`` has the cells at 0.46 of the rows.
+``build/flow/reports/outline.txt``. The derivation and the frozen outline are
+given in the Chakwal-DEA specification, section RTL freeze and outline. The
+growth factor from synthesis to the routed block is set in
+``flow/settings.tcl`` from the first routed run, ``r1-trial-route``, where the
+cells grew from 17,147 um² after synthesis to 19,676 um² after the repairs at
+global route (1.147).
 
 The L is a real polygon. OpenROAD 26Q2 accepts a six-vertex die and core
 area, cuts the rows to the L and reports the bounding box as its core area,

@@ -408,10 +408,9 @@ section). The specification's goal is
 Size and lane count
 ===================
 
-The first synthesis of the whole RTL, in the flow's own Yosys script with
-LVT cells (run ``p6-trial-final``, whose netlist the records in ``runs/``
-describe), counts the cells per unit as below. Macros are counted as one
-cell each.
+The synthesis of the frozen RTL, in the flow's own Yosys script with LVT
+cells (run ``p7-freeze``), counts the cells per unit as below. Macros are
+counted as one cell each, and their area is in their unit's.
 
 .. list-table::
    :header-rows: 1
@@ -420,32 +419,36 @@ cell each.
      - Cells
      - Area (um²), macros included
    * - ``dea_solver`` (two lanes)
-     - 58,409
-     - 7,700
+     - 61,665
+     - 8,090
    * - ``dea_fft``
-     - 45,252
-     - 6,290
+     - 42,744
+     - 6,162
    * - ``dea_accumulator``
-     - 15,817
-     - 7,430
+     - 15,459
+     - 7,380
    * - ``dea_basis``
-     - 7,727
-     - 909
+     - 8,062
+     - 949
    * - ``dea_input``
      - 3,735
      - 565
    * - ``dea_output``
      - 1,617
-     - 2,940
+     - 2,941
    * - ``dea_crossing``, ``dea_registers``, ``dea_spectra``,
-       ``dea_sequencer`` and the top
-     - 2,517
-     - 344
-   * - total, with the capture buffer and spectra macros
-     - 135,090
-     - 30,297
+       ``dea_sequencer``, the clock gates, the reset synchroniser and the top
+     - 2,530
+     - 347
+   * - capture buffer and spectra macros
+     - 3
+     - 4,128
+   * - total
+     - 135,815
+     - 30,560
 
-The solver alone, synthesized the same way, has 36,826 cells with one lane,
+The lane count was set at the first synthesis (run ``p6-trial-final``, 135,090
+cells in all). The solver alone, synthesized the same way, has 36,826 cells with one lane,
 58,523 with two and 79,526 with three, so one lane comes nearest the
 requirements' estimate of 50,000 cells (about 113,000 in all). One lane takes
 32 cycles a bin, and an 8-block estimate then needs about 37,900 cycles,
@@ -455,6 +458,59 @@ design is about 2.7 times the estimate, mostly because the FFT and the
 solver keep exact wide arithmetic with a register stage around every
 multiplier. It stays within the specification's planned size (100,000
 cells, with synthesis allowed 1.5 times that).
+
+RTL freeze and outline
+======================
+
+The RTL is frozen at the commit that made the datapath timing changes
+(``9379b31``). A later RTL change needs a reason from a report, a review
+finding or a failing test, and the functional revision that drops clipped
+blocks is made as an ECO on the routed database of this RTL.
+
+The outline follows from the frozen netlist. The rows, which are the L less
+the macros and their halos, must hold the routed cells at 53 %. The cells
+grow from synthesis to routing by the scan swap, the clock trees, the hold
+buffers and the repairs, by a factor of 1.147 in the first routed run
+(``r1-trial-route``), which we round to 1.15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cell area after synthesis
+     - 17,672 um²
+     - standard cells of the frozen netlist, LVT, SS Liberty
+   * - growth to the routed block
+     - 1.15
+     - measured, as above
+   * - area for cells
+     - 38,344 um²
+     - 17,672 × 1.15 / 0.53
+   * - macros with halos
+     - 17,270 um²
+     - 9 × (16.72 + 4)(84 + 4) + (8.36 + 4)(33.6 + 4) + (8.36 + 4)(28 + 4)
+   * - core area
+     - 55,615 um²
+     - sum of the two lines above
+   * - core box
+     - 261.36 × 261.36 um
+     - square of 55,615 / (1 − 0.40 × 0.45) = 260.43² um², rounded up to
+       2.16 um
+   * - die box
+     - 265.68 × 265.68 um
+     - core plus a margin of 2.16 um on each side
+   * - notch
+     - 106.272 × 118.80 um
+     - 0.40 of the die width on the 0.432 um grid, 0.45 of the die height
+       on the 2.16 um grid
+   * - die area
+     - 57,961 um²
+     - 265.68² − 106.272 × 118.80
+
+The notch holds the observation front end's capture pins on its inner edge,
+and its 12,625 um² are not part of the block.
 
 .. include:: units/front.rst
 

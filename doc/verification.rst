@@ -438,9 +438,9 @@ Mutation results
 ================
 
 Sign-off's mutant check (``signoff run signoff/chakwal_dea.toml --only
-lock,design,bench,coverage,mutants``) catches 28 of the 30 mutants drawn
-over all modules and 19 of the 20 drawn in control logic, against bars of
-26 and 14. The three survivors change nothing that the ports can show, so
+lock,design,bench,coverage,mutants -j 4``) catches 27 of the 30 mutants
+drawn over all modules and 19 of the 20 drawn in control logic, against bars
+of 26 and 14. The four survivors change nothing that the ports can show, so
 no test can catch them:
 
 .. list-table::
@@ -448,13 +448,20 @@ no test can catch them:
 
    * - Mutant
      - Why no port shows it
-   * - Test enable of the FFT's clock gate inverted, so the gate is always
-       open in functional mode
-     - The job counter and the delay-line macros advance only while the FFT
-       is active. The flop delay lines do shift on every edge, but a valid
-       output only combines samples of its own group, which the same pass
-       wrote, and the spectra writer takes the FFT's output only with
-       ``out_valid``. A free-running FFT clock costs power and nothing else.
+   * - Low bit of the shifted operand set in the normaliser of c3.im
+       (group 7), so a zero term normalises to 1 when the block exponent is 0
+     - For any other term or exponent the extra bit falls below the shift or
+       into the saturation. An exponent of 0 means that R11, R22, R33 and Py
+       are all zero, so a11 is 0 and the first pivot is below the floor at
+       any PIVOT_FLOOR. The bin is then ill-conditioned, and its written
+       record holds only p and the flags, never a value derived from c3.
+   * - Test enable of the basis generator's clock gate inverted, so the gate
+       is always open in functional mode
+     - While the generator is idle its read address, pass count and valid
+       flags hold their values on every edge, so only the data pipeline
+       moves and ``smp_valid`` stays low. The FFT takes those samples only
+       while it flushes its last pass, where they go into the delay lines
+       ahead of a pass that never comes, and no valid output combines them.
    * - Input unit, basis generator and FFT left out of the sequencer's
        ``units_active``
      - An abort reaches these units on the edge at which BUSY falls, and
@@ -468,9 +475,14 @@ no test can catch them:
        fabric has seen it fall, and the next core read loads the register
        again before its data reaches ``ahb_hrdata``.
 
-For the last two we ran all twelve runs once on a copy of the RTL with
-temporary assertions for these conditions, and neither fired. The copy is
-not kept.
+The normaliser mutant needs an all-zero in-band bin to act at all, and the
+``gain`` run already has 255 of them in the constant-block estimate. We ran
+all twelve runs on a copy of the RTL with this mutation and a probe on the
+lanes' operand. The operand read 1 instead of 0 for each of those 255 bins,
+and every run still passed, so a further all-zero case would add nothing.
+For the ``units_active`` and crossing mutants we ran all twelve runs once on
+a copy of the RTL with temporary assertions for their conditions, and
+neither fired. Neither copy is kept.
 
 What is not checked
 ===================

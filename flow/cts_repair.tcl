@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage $flow_dir/6_tree.odb
 set_thread_count 4
 
+# Every data port gets a buffer of its own, so that the block's pins see one
+# known load and one known driver.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

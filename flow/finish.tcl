@@ -13,6 +13,7 @@ write_db $flow_dir/9_final.odb
 
 # DEF for the GDS merge, without routing obstructions
 foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved]} continue
   odb::dbObstruction_destroy $obstruction
 }
 write_def $flow_dir/9_final.def

@@ -95,8 +95,9 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set target_utilisation 0.53
-# Cells grow from the synthesis netlist by scan swap, hold buffers and repair
-set cell_growth 1.20
+# Cells grow from the synthesis netlist by scan swap, clock tree, hold
+# buffers and repair. Measured on the first routed run: 17,147 to 19,676 um2.
+set cell_growth 1.15
 # The core sits one macro grid step inside the die, so the edge rails and
 # their vias stay whole.
 set core_margin 2.160
@@ -131,10 +132,14 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# M7 straps stay under the deck's 0.64 um width limit, at an odd multiple
+# of 32 nm as its width rule asks.
+set m7_strap {width 0.544 spacing 0.576 pitch 10.8 offset 2.0}
 set mesh_strap {width 1.6 spacing 1.6 pitch 20.0 offset 5.0}
 set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 # Via pitches that the deck accepts on the upper cuts
-set cut_pitch_m5_m8 0.078
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 # The platform leaves M8 and M9 without resistance. These follow the extraction rules.
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
@@ -198,4 +203,10 @@ set hold_margin 10
 set route_threads 8
 set antenna_iterations 3
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.2 M7 0.2}
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Filler of each flavour, since the filler placer matches the neighbours' implant
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,5 +1,5 @@
 # Sign-off configuration of the base revision
-include = "signoff/chakwal_dea.limits.toml"
+include = ["signoff/chakwal_dea.limits.toml", "signoff/chakwal_dea.crossings.toml"]
 design = "design.json"
 patience = 4
 
