@@ -17,7 +17,7 @@ SETTINGS = flow/settings.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan place cts groute droute final gds layout picture flow-ci check-constraints check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan scan place cts groute droute route-repair final gds layout picture flow-ci check-constraints check-floorplan check-floorplan-bad clean-flow
 
 # Flow stages
 
@@ -42,6 +42,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_scan.odb flow/place.tcl constraints/func.
 cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
 droute: $(FLOW_DIR)/8_droute.odb
+route-repair: $(FLOW_DIR)/8_repair.odb
 final: $(FLOW_DIR)/9_final.odb
 gds: $(FLOW_DIR)/9_final.gds
 layout: gds
@@ -58,7 +59,10 @@ $(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/6_cts.odb flow/groute.tcl $(SETTINGS)
 $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb flow/droute.tcl $(SETTINGS)
 	$(TIME) $(OPENROAD_ROUTE) flow/droute.tcl > $(FLOW_DIR)/logs/8_droute.log 2>&1
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_droute.odb flow/finish.tcl $(SETTINGS)
+$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/8_droute.odb flow/route_repair.tcl $(SETTINGS)
+	$(TIME) $(OPENROAD_ROUTE) flow/route_repair.tcl > $(FLOW_DIR)/logs/8_repair.log 2>&1
+
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_repair.odb flow/finish.tcl $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/9_final.log 2>&1
 
 # The fakeram and fakeregfile macros have no layout, so their cells stay

@@ -386,6 +386,62 @@ values. ``make scan-shift-bad`` swaps two flops of chain 0 in a copy of the
 order file and exchanges the two fabric chains in another, and passes only
 when both runs fail.
 
+Clock trees
+===========
+
+``flow/cts.tcl`` builds one tree for each clock with the tree builder's sink
+clustering, BUFx16f at the roots and BUFx12f, BUFx8 and BUFx4 below, all
+LVT, with clock wires estimated on M5 (19 mohm a square against the
+platform's 51). The unit clock gates and the synthesis clock gates stay,
+and each gated branch gets a tree of its own. The macros stay on the tree
+builder's own macro tree. Taking their clock pins off and hanging each on
+the leaf of its nearest register gave wire delays of up to 612 ps where
+that register stood far away (run ``r1-trial-route``).
+
+The tree builder pads the root of core_clk's ungated register tree with
+delay buffers until it matches the deepest gated branch, the solver's
+nested gates. That tree holds the coefficient stream's output registers,
+and it then reached them 65 ps after the mean arrival of all registers,
+while the port budgets count from that mean and the port registers may
+spread by 5 % of the period. The stage takes four of those buffers off
+again, which brings the output registers to about 10 ps before the mean
+at placement (routing moved them 20 ps later in ``r1-trial-route``).
+
+``flow/cts_repair.tcl`` then reads the SDC again, so that the port delays
+count from the mean arrival with the tree in, buffers every data port, and
+repairs slew, setup (with SLVT allowed) and hold (10 ps margin) at SS and
+FF together. ``make clock-tree`` measures insertion delay and skew at the
+flops and macro clock pins, one corner a session; the figures of each run
+are in its record.
+
+Routing and finishing
+=====================
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. ``flow/groute.tcl``
+lowers the global router's capacity by 50 % on M2, 40 % on M3, 30 % on M4
+and M5 and 20 % above, repairs slew, setup and hold on global-route
+parasitics with an incremental reroute after each repair, and checks
+antennas (the kit has no antenna rules). ``flow/droute.tcl`` runs the
+detailed router on 8 threads. It needs about 42 GB and 77 minutes on the
+trial netlist, so nothing else large can run beside it.
+``flow/route_repair.tcl`` repairs setup and hold once more on extracted
+parasitics, takes the wires off every net whose cells were added, resized
+or moved and routes those nets again. ``flow/finish.tcl`` places LVT and
+SLVT filler and decap, writes the final database, the DEF and the netlist
+and reports timing on OpenRCX parasitics. The GDS is merged in KLayout from
+the DEF with the platform's cell layouts. The SRAM macros have no layout in
+the kit, so their cells stay empty in the GDS.
+
+Hand-off views
+==============
+
+``make views`` writes the views from the final database into
+``build/flow/views``: the GDS, a LEF abstract whose obstructions follow
+the L, the netlist with and without supply pins, the SPEF, a Liberty model
+for SS and one for FF (each from a session of its own, with the SDC's
+driving cells left out), the SDC of each mode and a pin order file
+(port, direction, edge, layer and place).
+
 Checks
 ======
 

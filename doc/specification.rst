@@ -447,16 +447,16 @@ counted as one cell each, and their area is in their unit's.
      - 135,815
      - 30,560
 
-The lane count was set at the first synthesis (run ``p6-trial-final``, 135,090
-cells in all). The solver alone, synthesized the same way, has 36,826 cells with one lane,
-58,523 with two and 79,526 with three, so one lane comes nearest the
-requirements' estimate of 50,000 cells (about 113,000 in all). One lane takes
-32 cycles a bin, and an 8-block estimate then needs about 37,900 cycles,
-which misses the specification's goal of 35,000. We therefore keep two
-lanes (``LANES`` = 2), which gives 33,753 cycles in the workload run. The
-design is about 2.7 times the estimate, mostly because the FFT and the
-solver keep exact wide arithmetic with a register stage around every
-multiplier. It stays within the specification's planned size (100,000
+The lane count was set at the first synthesis (run ``p6-trial-final``,
+135,090 cells in all). The solver alone, synthesized the same way, has
+36,826 cells with one lane, 58,523 with two and 79,526 with three, so one
+lane comes nearest the requirements' estimate of 50,000 cells (about 113,000
+in all). One lane takes 32 cycles a bin, and an 8-block estimate then needs
+about 37,900 cycles, which misses the specification's goal of 35,000. We
+therefore keep two lanes (``LANES`` = 2), which gives 33,753 cycles in the
+workload run. The design is about 2.7 times the estimate, mostly because the
+FFT and the solver keep exact wide arithmetic with a register stage around
+every multiplier. It stays within the specification's planned size (100,000
 cells, with synthesis allowed 1.5 times that).
 
 RTL freeze and outline

@@ -484,13 +484,29 @@ For the ``units_active`` and crossing mutants we ran all twelve runs once on
 a copy of the RTL with temporary assertions for their conditions, and
 neither fired. Neither copy is kept.
 
+Scan shift simulation
+=====================
+
+``make scan-shift`` runs the netlist of a stitched database in Verilator
+with the platform's cell models, as the Floorplan and clocking document
+describes in its Scan section. On the stitched placed database of run ``p7-freeze`` all 16 chains
+gave their streams back at their lengths (1,135 or 1,136 flops on
+core_clk, 118 and 119 on fabric_clk), every flop held the bit that its
+place predicts, and the four AHB reads after ``test_mode`` fell returned
+the reset values. The build takes about 15 minutes and the run 2. Because
+Verilator has two states and the placed netlist has no clock tree, the
+simulation shows the chains' order and connection, not their hold margins,
+which sign-off judges in shift mode. ``make scan-shift-bad`` swaps two
+flops of chain 0 and exchanges the fabric chains in copies of the order
+file, and both runs must fail. There is no capture cycle and no ATPG.
+
 What is not checked
 ===================
 
 * The clip-drop revision's behaviour. The base runs only check that
   CLIPPED counts the block and that the block is still used.
-* Scan, ``test_mode`` and leaving it, which belong to the scan shift
-  simulation.
+* Scan, ``test_mode`` and leaving it in the RTL bench. The scan shift
+  simulation covers them on the netlist.
 * Saturation of DROPPED and CLIPPED at 65,535, which no run reaches.
 * Block counts other than 3, 8 and 16. FFT_SHIFT takes only the values 5
   to 8 and REF_DELAY only 1 to 6, while PATH takes all eight values.

@@ -1,7 +1,7 @@
 # Filler, final database, DEF for streaming, extracted timing
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage $flow_dir/8_droute.odb
+open_stage $flow_dir/8_repair.odb
 set block [ord::get_db_block]
 set_thread_count 4
 

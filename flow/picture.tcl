@@ -14,11 +14,11 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M9" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area $area -width 700 $report_dir/${name}_cells.png
+save_image -area $area -width 1000 $report_dir/${name}_cells.png
 
 gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
-save_image -area $area -width 700 $report_dir/${name}_congestion.png
+save_image -area $area -width 1000 $report_dir/${name}_congestion.png
 
 # Routed layers, where there are wires
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible false
@@ -28,4 +28,4 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 700 $report_dir/${name}_wires.png
+save_image -area $area -width 1000 $report_dir/${name}_wires.png

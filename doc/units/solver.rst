@@ -12,9 +12,10 @@ complex-MAC and runs the same fixed 32-cycle schedule, and the lanes start
 their bins at evenly spread phases of a 32-cycle round. Each lane decodes
 its operation from the next phase of the round into a register, so the
 operation of a phase is at hand in that phase without a decode in front of
-the operand selects. One pipelined reciprocal unit serves all lanes. Every bin takes one slot, in band or not,
-so a result always leaves a fixed number of cycles after its slot and the
-writes come out in bin order without reordering.
+the operand selects. One pipelined reciprocal unit serves all lanes. Every
+bin takes one slot, in band or not, so a result always leaves a fixed number
+of cycles after its slot and the writes come out in bin order without
+reordering.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +183,10 @@ about 2,048 entries, for the same precision.
 
 The unit has seven stages: leading-zero count, normalising shift and table,
 e0, y1, e1, the partial products of y1·e1, and m. The last stage has no
-register of its own and ends in the lane's mantissa register, so a lane issues a pivot in cycle t and holds its
-reciprocal from cycle t + 7, within the 8 cycles that the architecture
-allows. Some steps are rearranged to shorten the logic, with the same results:
+register of its own and ends in the lane's mantissa register, so a lane
+issues a pivot in cycle t and holds its reciprocal from cycle t + 7, within
+the 8 cycles that the architecture allows. Some steps are rearranged to
+shorten the logic, with the same results:
 
 * The top seven bits of f >> 10 are 1 and the table index i, so a second
   64-entry table holds ``2^22 − T[i]·(4096 + 64·i)`` and e0 needs only the
