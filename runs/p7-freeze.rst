@@ -45,12 +45,14 @@ Timing by stage
      - -0.2 ps
      - -0.2 ps
      - +5.7 / +4.7 ps
-     - 146,654 cells, 20,017 um², 0.502
+     - 146,654 cells, 20,237 um², 0.508
 
 Placement took 1,764 s at 4 threads, the tree stage 56 s, its repair 412 s
 and global route with repair 2,097 s. Global route had no overflow (19 %
 of the tracks, M2 42 %, M7 4 %), no electrical violation was left after the
-second electrical repair, and 105 cells (0.1 %) ended in SLVT.
+second electrical repair, and 105 cells (0.07 %) ended in SLVT. The
+utilisation and SLVT figures are those of ``make vt-share``, which counts
+taps with the cells.
 
 The placed paths that fail are in the accumulator (the second term's
 product into ``record_q``, -27.7 to -6.3 ps, 11 endpoints) and in the

@@ -157,7 +157,9 @@ Diagnosis and fixes
   could not prove the outputs behind them. The bench on the routed netlist
   and the equivalence of the two netlists both passed.
 
-Own scripts on the routed database (``make clock-tree vt-share``):
+Own scripts on the routed database (``make clock-tree vt-share``). SLVT
+holds 1,620 of 143,889 cells (1.13 %), and cells with taps fill 0.489 of the
+rows.
 
 .. code-block:: text
 

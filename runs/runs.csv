@@ -5,5 +5,5 @@ p3-virtual-repair,stopped in global placement,,,,,not run,,
 p4-one-timing-round,global route estimate,-631.0,-1159203,5.7,0,not run,19032,0.468
 p5-flow-ci,global route estimate,-118.3,-42063,4.6,0,not run,18540,0.456
 p6-trial-final,global route estimate,-127.3,-59174,4.1,0,not run,18680,0.459
-r1-trial-route,routed and signed off (sign-off figures),-0.5,-0.5,-26.4,0,156 (M6.W.2; 0 router violations),19676,0.484
-p7-freeze,global route (frozen RTL),-0.2,-0.2,4.7,0,not run,20017,0.502
+r1-trial-route,routed and signed off (sign-off figures),-0.5,-0.5,-26.4,0,156 (M6.W.2; 0 router violations),19897,0.489
+p7-freeze,global route (frozen RTL),-0.2,-0.2,4.7,0,not run,20237,0.508
