@@ -170,13 +170,24 @@ rows.
 Route repair
 ============
 
-``flow/route_repair.tcl`` ran twice on this database, in a folder of its
-own. Its setup repair resized one cell, and its hold repair found 324
-endpoints but inserted only 3 buffers. Both times the incremental detailed
-route of the 1,417 touched nets was killed by the kernel for memory (29 GB,
-with other jobs running beside it), so the stage has no result yet.
+``flow/route_repair.tcl`` ran three times on this database, in a folder of
+its own. Its setup repair resized one cell, and its hold repair took the
+324 endpoints from -12.8 ps to +10.0 ps for 0.1 % more cell area. Each
+time the detailed router, which works over the whole die even when only the
+touched nets lack wires, was killed by the kernel for memory, the last time
+at 44.6 GB with a placement running beside it. The stage therefore needs
+the machine to itself, like the detailed route, and has no result yet.
 
-Not run on this layout: the scan shift simulation (no chains) and the
-hand-off views.
+Hand-off views
+==============
+
+``make views`` built every view from this database at 2 threads: the GDS,
+the LEF abstract (50 kB, obstructions cut to the L), the netlists with and
+without supply pins, the SPEF, Liberty models for SS and FF from sessions
+of their own, the SDC of each mode and the pin order file (163 pins on the
+east edge, 67 on the north, 34 on the south and 34 on the notch's inner
+edge). They describe the trial netlist and are not for hand-off.
+
+Not run on this layout: the scan shift simulation (no chains).
 
 Picture: ``r1-trial-route-routed.png`` (signal wires on M2 to M7).
