@@ -204,9 +204,9 @@ Power grid
 ==========
 
 The grid carries VDD and VSS from the M9 straps, which are the block's
-supply pins, down to the M1 and M2 rails. M8 and M9 carry power only, and
-M7 carries nothing but the via stacks from M5 to M8, so signals keep M2 to
-M7.
+supply pins, down to the M1 and M2 rails. M8 and M9 carry power only. M7
+carries signals between power straps that stand 10.8 um apart, so signals
+keep M2 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +231,11 @@ M7.
      - 0.288
      - 5.4
      - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps, VDD and VSS in pairs 0.576 apart
    * - M8
      - horizontal
      - 1.6
@@ -247,13 +252,72 @@ M7.
      - 2.16
      - macro grid on the macros' M4 supply pins
 
-M6 and M8 both run east-west, so the mesh lands on the M5 straps through via
-stacks, at a cut pitch of 0.078 um (the V6 and V7 spacing rules), and M8 meets
-M9 at 0.114 um (V8). The platform gives M8 and M9 no resistance, so the flow
-sets 8.4e-3 and 8.9e-3 ohm a square from the extraction rules before it runs
-``check_power_grid``. The static drop against the specification's 3 % per
-rail has not been analysed yet. It needs the workload's power and the
-package's feed points, and sign-off judges it.
+Each layer connects only to the next one. The rails reach the M5 straps
+through stacked vias, and M5 then meets M6, M6 meets M7, M7 meets M8 and M8
+meets M9 wherever their straps cross. We avoid a via stack from M5 straight
+to M8, because its M6 landing pad is as tall as the 1.6 um M8 strap and the
+deck allows M6 no taller than 0.64 um (rule M6.W.2). For the same reason the
+M7 straps are 0.544 um wide, under the 0.64 um limit on M7 and an odd
+multiple of 32 nm, as the deck's width rule requires. The M6 to M7 and M7 to
+M8 arrays use a cut pitch of 0.078 um and the M8 to M9 arrays 0.114 um, to
+keep the V6, V7 and V8 spacing rules.
+
+The macro grids add only the M5 straps over the M4 pins. The core's M6 and
+M7 straps run on over the macros, so that a macro's current climbs to the
+mesh right above it. Without M7, it had to run sideways on M6 past the
+macro's edge and then along the thin M5 straps to an M8 crossing.
+
+Current and drop
+----------------
+
+At the workload's power of 70.9 mW (typical corner, 0.7 V) each rail carries
+101 mA, and the specification's 3 % per rail is 21 mV. The macros take
+59.3 mW of it, each the specification's 4 or 2 mW plus its Liberty power. A
+256x128 macro that works every cycle (buffer, spectra and results) draws
+6.8 mW, which is 9.7 mA per rail. An accumulator macro draws 6.7 mA and a
+two-port macro 4.7 mA. The logic shares the remaining 17 mA.
+
+A 256x128 macro is 16.72 um wide and 84 um tall, so one or two M7 straps of
+each rail and four M8 straps cross it. Its current climbs through 15 to 32
+M6 to M7 arrays of 28 cuts (0.29 ohm each, at the kit's 8.2 ohm a cut) and 4
+to 8 M7 to M8 arrays of 147 cuts (0.06 ohm each), then runs at most 10 um
+along M7 (0.74 ohm a um) and 10 um along M8 (0.25 ohm a um) to the M9 pins.
+The two-port macros are only 8.36 um wide and get one M7 strap of each rail,
+which makes them the worst places on the block.
+
+The M7 pitch sets both the drop and the cost in M7 tracks. Each strap takes
+about ten M7 tracks, so the pairs at 10.8 um take 12 % of the M7 tracks,
+where global routing had used 3 % of M7. At 21.6 um the straps take 6 %, but
+the drop at the two-port macros rose to 1.44 % in an OpenROAD analysis with
+the same resistances and power as sign-off's. We keep 10.8 um, since the
+drop in the SoC's grid above our M9 pins adds to ours and the package budget
+is shared.
+
+The drop was measured in run ``grid-study`` with sign-off's power and IR
+checks, on the database of ``r1-trial-route`` with its grid replaced by this
+one (the signal routes were kept as they were). The macro power is the
+specification's estimate plus a typical-only Liberty view, so these figures
+are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+     - Worst instance
+   * - M5 to M8 stacks, no M7 (``r1-trial-route``)
+     - 6.05 % (42.3 mV)
+     - 5.02 % (35.1 mV)
+     - ``u_fft/u_delay128/u_macro``, ``u_spectra_ram0/u_macro``
+   * - M7 straps at 10.8 um (``grid-study``)
+     - 0.83 % (5.8 mV)
+     - 0.78 % (5.5 mV)
+     - ``u_fft/u_delay64/u_macro`` on both rails
+
+The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and
+8.9e-3 ohm a square from the extraction rules before it runs
+``check_power_grid``. Sign-off uses the kit's own resistances.
 
 Clocks and constraints
 ======================

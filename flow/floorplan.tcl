@@ -217,18 +217,22 @@ set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $mesh_strap M9 $mesh_strap] {
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $mesh_strap M9 $mesh_strap] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so the mesh lands on the M5 straps.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+# Each layer steps to the next one. A stack from M5 straight to M8 leaves M6
+# pads as tall as the M8 strap, beyond the deck's 0.64 um limit on M6.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Macro grids: M5 straps over the macros' M4 supply pins
+# The core's M6 and M7 straps run on over the macros, so a macro's current
+# climbs to the mesh above it instead of crossing its neighbours on M6.
 define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_strap width] \

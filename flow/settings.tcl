@@ -132,10 +132,14 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# M7 straps stay under the deck's 0.64 um width limit, at an odd multiple
+# of 32 nm as its width rule asks.
+set m7_strap {width 0.544 spacing 0.576 pitch 10.8 offset 2.0}
 set mesh_strap {width 1.6 spacing 1.6 pitch 20.0 offset 5.0}
 set macro_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.3}
 # Via pitches that the deck accepts on the upper cuts
-set cut_pitch_m5_m8 0.078
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 # The platform leaves M8 and M9 without resistance. These follow the extraction rules.
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
