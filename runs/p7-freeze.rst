@@ -59,6 +59,16 @@ product into ``record_q``, -27.7 to -6.3 ps, 11 endpoints) and in the
 reciprocal's y1 stage (``seed3_q`` to ``estimate_q[14]``, -25.1 ps). The
 solver lanes, the twiddles and the basis generator meet at placement.
 
+With the M7 grid
+================
+
+``make ci`` on a clean checkout of commit 0550931, which adds the M7 power
+straps, placed the same netlist at WNS -41.9 ps and TNS -439 ps, with 0.470
+of the rows filled and no global-route overflow (placement 1,914 s). The
+straps take M7 tracks that the placement's route estimate counts, so the
+placement came out differently. It stays within the issue's -50 ps, and
+the repairs after the tree took -27.7 ps to -0.2 ps before.
+
 Port buffers
 ============
 
