@@ -43,7 +43,10 @@ dict for {name net} $touched {
 puts "nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/repair_congestion.rpt
 
-detailed_route -output_drc $report_dir/repair_drc.rpt -verbose 1
+# A repair that changed no cell leaves the routing as it was.
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $report_dir/repair_drc.rpt -verbose 1
+}
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }

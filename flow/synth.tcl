@@ -12,6 +12,13 @@ foreach lib $macro_liberty {
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$rtl_files
 hierarchy -check -top $design
 
+# Register arrays become flops word by word, named as in the RTL, before the
+# generic memory passes can merge or widen their words. Widened words leave
+# the registers without partners when the netlist is compared with the RTL.
+yosys proc
+memory_collect
+memory_map
+
 # Hierarchical names keep the slash as divider
 scratchpad -set flatten.separator /
 
