@@ -62,7 +62,13 @@ $(FLOW_DIR)/8_droute.odb: $(FLOW_DIR)/7_groute.odb flow/droute.tcl $(SETTINGS)
 $(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/8_droute.odb flow/route_repair.tcl $(SETTINGS)
 	$(TIME) $(OPENROAD_ROUTE) flow/route_repair.tcl > $(FLOW_DIR)/logs/8_repair.log 2>&1
 
-$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/8_repair.odb flow/finish.tcl $(SETTINGS)
+# The route repair stage (make route-repair) has not yet finished on this
+# block: its detailed route outgrew the machine's 47 GB. The finished
+# database is therefore taken from the detailed route unless
+# FINAL_SOURCE=8_repair is given.
+FINAL_SOURCE ?= 8_droute
+export FINAL_SOURCE
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/$(FINAL_SOURCE).odb flow/finish.tcl $(SETTINGS)
 	$(TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/9_final.log 2>&1
 
 # The fakeram and fakeregfile macros have no layout, so their cells stay

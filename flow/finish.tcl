@@ -1,7 +1,12 @@
 # Filler, final database, DEF for streaming, extracted timing
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage $flow_dir/8_repair.odb
+# The Makefile names the routed stage to finish (FINAL_SOURCE).
+set source_stage 8_repair
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source_stage $::env(FINAL_SOURCE)
+}
+open_stage $flow_dir/$source_stage.odb
 set block [ord::get_db_block]
 set_thread_count 4
 

@@ -20,7 +20,24 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Only new and resized cells may move in legalisation. Moving the routed
+# cells around them (1,814 um in all on the first try) reroutes thousands
+# of nets and congests the incremental global route.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
 set touched {}
@@ -46,6 +63,12 @@ global_route -end_incremental -congestion_report_file $report_dir/repair_congest
 # A repair that changed no cell leaves the routing as it was.
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $report_dir/repair_drc.rpt -verbose 1
+  set channel [open $report_dir/repair_drc.rpt]
+  set markers [regexp -all {violation type} [read $channel]]
+  close $channel
+  if {$markers > 0} {
+    error "$markers routing violations after the repair"
+  }
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"

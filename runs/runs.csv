@@ -9,3 +9,4 @@ r1-trial-route,routed and signed off (sign-off figures),-0.5,-0.5,-26.4,0,156 (M
 p7-freeze,global route (frozen RTL),-0.2,-0.2,4.7,0,not run,20237,0.508
 grid-study,IR and DRC on r1-trial-route with the grid replaced,,,,,3 (old signal wires on new straps),19676,0.489
 ci-0550931,global route estimate (make ci with the M7 grid),-41.9,-439,5.2,0,not run,18751,0.470
+r2-freeze-route,routed and signed off (sign-off figures),1.9,0.0,-93.9 (shift; -3.9 func FF),0,0 judged markers,20069,0.509
