@@ -126,15 +126,15 @@ $(FLOW_DIR)/6_cts.odb: $(call stage,6_cts.odb,6_cts_shift.odb,flow/func_retime.t
 	RETIME_STAGE=cts $(TIME) $(OPENROAD) flow/func_retime.tcl > $(FLOW_DIR)/logs/6_cts.log 2>&1
 	$(call stamp,6_cts.odb)
 
-$(FLOW_DIR)/7_groute_func.odb: $(call stage,7_groute_func.odb,6_cts.odb,flow/groute.tcl $(TIMING_INPUTS))
+$(FLOW_DIR)/7_groute_func.odb: $(call stage,7_groute_func.odb,6_cts.odb,flow/groute.tcl flow/repair.tcl $(TIMING_INPUTS))
 	$(TIME) $(OPENROAD) flow/groute.tcl > $(FLOW_DIR)/logs/7_groute_func.log 2>&1
 	$(call stamp,7_groute_func.odb)
 
-$(FLOW_DIR)/7_groute_shift.odb: $(call stage,7_groute_shift.odb,7_groute_func.odb,flow/shift_hold.tcl $(TIMING_INPUTS))
+$(FLOW_DIR)/7_groute_shift.odb: $(call stage,7_groute_shift.odb,7_groute_func.odb,flow/shift_hold.tcl flow/repair.tcl $(TIMING_INPUTS))
 	HOLD_STAGE=groute $(TIME) $(OPENROAD) flow/shift_hold.tcl > $(FLOW_DIR)/logs/7_groute_shift.log 2>&1
 	$(call stamp,7_groute_shift.odb)
 
-$(FLOW_DIR)/7_groute.odb: $(call stage,7_groute.odb,7_groute_shift.odb,flow/func_retime.tcl $(TIMING_INPUTS))
+$(FLOW_DIR)/7_groute.odb: $(call stage,7_groute.odb,7_groute_shift.odb,flow/func_retime.tcl flow/repair.tcl $(TIMING_INPUTS))
 	RETIME_STAGE=groute $(TIME) $(OPENROAD) flow/func_retime.tcl > $(FLOW_DIR)/logs/7_groute.log 2>&1
 	$(call stamp,7_groute.odb)
 
@@ -163,10 +163,7 @@ $(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl $(
 	$(call stamp,8_eco.odb)
 
 # The routed stage that the finishing stage takes, 8_eco or 8_droute
-# The route ECO's detailed route grew to 1.27 M violations and 45 GB on
-# r3-closure and was stopped, so the finished block is taken from the
-# detailed route until that session is mended.
-FINAL_SOURCE ?= 8_droute
+FINAL_SOURCE ?= 8_eco
 export FINAL_SOURCE
 $(FLOW_DIR)/9_final.odb: $(call stage,9_final.odb,$(FINAL_SOURCE).odb,flow/finish.tcl constraints/func.sdc $(SETTINGS),FINAL_SOURCE)
 	$(TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/9_final.log 2>&1

@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set stage $::env(RETIME_STAGE)
+# The extra hold margins serve the global-route sessions only.
+if {$stage eq "groute"} {
+  source [file join [file dirname [info script]] repair.tcl]
+}
 set database [dict get {cts 6_cts_shift groute 7_groute_shift} $stage]
 set output [dict get {cts 6_cts groute 7_groute} $stage]
 open_stage $flow_dir/$database.odb

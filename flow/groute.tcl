@@ -1,5 +1,6 @@
 # Global routing, repair on its parasitics, antenna repair
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 open_stage $flow_dir/6_cts.odb
 set_thread_count 4

@@ -263,7 +263,11 @@ foreach net [$block getNets] {
 }
 puts "nets to route: [dict size $unrouted]"
 if {[dict size $unrouted] == 0} {
-  error "$eco_input has no unrouted net"
+  # The repair sessions found nothing to change: the routed database stands.
+  puts "no net to route: $eco_input is written unchanged as $eco_output"
+  global_connect
+  write_db $flow_dir/$eco_output
+  exit
 }
 dict for {name net} $unrouted {
   if {[llength [$net getGuides]] == 0} {
@@ -271,52 +275,18 @@ dict for {name net} $unrouted {
   }
 }
 
-# The detailed router routes every net that has guides, so the guides of the
-# routed nets are set aside. They come back for a net whose wires must go
-# after all.
-set guides {}
-foreach net [$block getNets] {
-  if {[dict exists $unrouted [$net getName]]} continue
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set via_layer [$guide getViaLayer]
-    if {$via_layer ne "NULL"} {
-      set via_layer [$via_layer getName]
-    }
-    lappend boxes [list [[$guide getLayer] getName] $via_layer \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  if {$boxes ne {}} {
-    dict set guides [$net getName] $boxes
-    $net clearGuides
-  }
-}
-
+# A plain incremental detailed route: every net keeps its guides, and the
+# router keeps the wires of the nets that have them. On r3-closure, setting
+# aside the guides of the routed nets made the router treat their wires as
+# out of place, and the first pass grew to 1.27 M violations.
+#
 # An ECO's route can stop with DRT-1231 (a pin without access point) on a
-# net next to a changed cell. That net loses its wires, gets its guides back
-# and the route runs again.
-proc restore_guides {net boxes} {
-  set tech [[ord::get_db] getTech]
-  foreach guide $boxes {
-    lassign $guide layer via_layer x1 y1 x2 y2 congested
-    if {$via_layer ne "NULL"} {
-      set via_layer [$tech findLayer $via_layer]
-    }
-    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-  }
-}
-
+# net next to a changed cell. That net loses its wires and the route runs
+# again.
 proc restore_net {net} {
-  global guides
-  set name [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  if {[dict exists $guides $name]} {
-    restore_guides $net [dict get $guides $name]
-    dict unset guides $name
   }
 }
 
@@ -360,9 +330,5 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-# Guides back on the nets that kept their wires, for a later incremental route
-dict for {name boxes} $guides {
-  restore_guides [$block findNet $name] $boxes
-}
 global_connect
 write_db $flow_dir/$eco_output

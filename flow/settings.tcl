@@ -231,19 +231,6 @@ set macro_hold_uncertainty 23
 set slew_margin 20
 set cap_margin 25
 
-# Hold repair with the macro inputs' extra margin, which is removed again so
-# that no report carries it.
-proc repair_hold_with_macro_margin {margin} {
-  global macro_hold_uncertainty
-  set clock_pins [get_pins {*/u_macro/clk */u_macro/rclk */u_macro/wclk}]
-  if {[llength $clock_pins] != 13} {
-    error "[llength $clock_pins] macro clock pins found, 13 expected"
-  }
-  set_clock_uncertainty -hold $macro_hold_uncertainty $clock_pins
-  repair_timing -hold -hold_margin $margin -verbose
-  unset_clock_uncertainty -hold $clock_pins
-}
-
 # Routing
 # Detailed routing peaked at 43.6 GB with 8 threads on r2-freeze-route and
 # at 44.3 GB with 6 on r3-closure, so the thread count sets only its time.

@@ -2,6 +2,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set stage $::env(HOLD_STAGE)
+# The extra hold margins serve the global-route sessions only.
+if {$stage eq "groute"} {
+  source [file join [file dirname [info script]] repair.tcl]
+}
 set database [dict get {cts 6_cts_func groute 7_groute_func} $stage]
 set output [dict get {cts 6_cts_shift groute 7_groute_shift} $stage]
 open_stage $flow_dir/$database.odb 1 shift
@@ -19,7 +23,11 @@ report_corners ${stage}_shift_before shift
 if {$stage eq "groute"} {
   global_route -start_incremental
 }
-repair_timing -hold -hold_margin [dict get $hold_margins $stage] -verbose
+if {$stage eq "groute"} {
+  repair_hold_with_macro_margin [dict get $hold_margins $stage]
+} else {
+  repair_timing -hold -hold_margin [dict get $hold_margins $stage] -verbose
+}
 detailed_placement
 if {$stage eq "groute"} {
   global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_shift.rpt

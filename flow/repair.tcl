@@ -1,0 +1,50 @@
+# Hold repair with extra margins on classes of endpoint whose slack drifts
+# more than the register paths' from global-route estimates to extraction.
+# Sourced by the global-route sessions after settings.tcl.
+
+# The capture, reference and scan input registers are clocked late against
+# the mean arrival that their port budgets count from (cap_data 49 ps after
+# it on r3-closure), and their hold slack fell from the global-route margin
+# of 10 ps to -8.3 ps at FF after detailed routing on that run: 18.3 ps of
+# drift, against about 8 ps on register paths. They get 20 ps more at global
+# route, as a hold uncertainty on their clock pins of 8 + 20 ps, which leaves
+# 11.7 ps over that drift.
+set port_hold_uncertainty 28
+set port_hold_inputs {cap_* ref_* coef_tready scan_in[*]}
+
+# Clock pins of the registers that the port_hold_inputs reach
+proc port_register_clock_pins {} {
+  global port_hold_inputs
+  set clock_pins {}
+  foreach pin [all_fanout -from [get_ports $port_hold_inputs] -endpoints_only -flat] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {$clock_pin ne ""} {
+      lappend clock_pins $clock_pin
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if {[llength $clock_pins] < 100} {
+    error "[llength $clock_pins] port register clock pins found, at least 100 expected"
+  }
+  return $clock_pins
+}
+
+# Hold repair with the extra margins of the macro inputs and the port
+# registers, which are removed again so that no report carries them.
+proc repair_hold_with_macro_margin {margin} {
+  global macro_hold_uncertainty port_hold_uncertainty
+  set clock_pins [get_pins {*/u_macro/clk */u_macro/rclk */u_macro/wclk}]
+  if {[llength $clock_pins] != 13} {
+    error "[llength $clock_pins] macro clock pins found, 13 expected"
+  }
+  set port_pins [port_register_clock_pins]
+  puts "hold margins: [llength $clock_pins] macro clock pins at $macro_hold_uncertainty ps,\
+    [llength $port_pins] port register clock pins at $port_hold_uncertainty ps"
+  set_clock_uncertainty -hold $macro_hold_uncertainty $clock_pins
+  set_clock_uncertainty -hold $port_hold_uncertainty $port_pins
+  repair_timing -hold -hold_margin $margin -verbose
+  unset_clock_uncertainty -hold $clock_pins
+  unset_clock_uncertainty -hold $port_pins
+}
+
