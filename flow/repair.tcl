@@ -12,21 +12,31 @@
 set port_hold_uncertainty 28
 set port_hold_inputs {cap_* ref_* coef_tready scan_in[*]}
 
-# Clock pins of the registers that the port_hold_inputs reach
+# Clock pins of the registers that a port_hold_inputs path reaches with
+# under port_hold_window ps of hold slack. Only these can need the extra
+# margin, and the pin uncertainty raises every other path into them too.
+set port_hold_window 40
 proc port_register_clock_pins {} {
-  global port_hold_inputs
+  global port_hold_inputs port_hold_window
+  set path_ends [find_timing_paths -from [get_ports $port_hold_inputs] -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $path_ends] == 0} {
+    error "no hold path from the ports $port_hold_inputs"
+  }
+  set cells {}
+  foreach path_end $path_ends {
+    if {[$path_end slack] * 1e12 < $port_hold_window} {
+      lappend cells [get_full_name [get_cells -of_objects [$path_end pin]]]
+    }
+  }
   set clock_pins {}
-  foreach pin [all_fanout -from [get_ports $port_hold_inputs] -endpoints_only -flat] {
-    set cell [get_full_name [get_cells -of_objects $pin]]
+  foreach cell [lsort -unique $cells] {
     set clock_pin [get_pins -quiet $cell/CLK]
     if {$clock_pin ne ""} {
       lappend clock_pins $clock_pin
     }
   }
-  set clock_pins [lsort -unique $clock_pins]
-  if {[llength $clock_pins] < 100} {
-    error "[llength $clock_pins] port register clock pins found, at least 100 expected"
-  }
+  puts "port hold paths: [llength $path_ends], under $port_hold_window ps: [llength $cells]"
   return $clock_pins
 }
 
@@ -42,9 +52,13 @@ proc repair_hold_with_macro_margin {margin} {
   puts "hold margins: [llength $clock_pins] macro clock pins at $macro_hold_uncertainty ps,\
     [llength $port_pins] port register clock pins at $port_hold_uncertainty ps"
   set_clock_uncertainty -hold $macro_hold_uncertainty $clock_pins
-  set_clock_uncertainty -hold $port_hold_uncertainty $port_pins
+  if {$port_pins ne ""} {
+    set_clock_uncertainty -hold $port_hold_uncertainty $port_pins
+  }
   repair_timing -hold -hold_margin $margin -verbose
   unset_clock_uncertainty -hold $clock_pins
-  unset_clock_uncertainty -hold $port_pins
+  if {$port_pins ne ""} {
+    unset_clock_uncertainty -hold $port_pins
+  }
 }
 
