@@ -20,7 +20,7 @@ Testbench
      - Contents
    * - ``tb/chakwal_dea_tb.sv``
      - clocks, resets, the design as ``dut``, register operations and the
-       twelve runs
+       runs
    * - ``tb/dea_tb_pkg.sv``
      - register map, reset lengths, framing constants, error reporting and
        the bench's own random generator
@@ -32,6 +32,9 @@ Testbench
    * - ``tb/dea_tb_coef.sv``
      - coefficient stream receiver: ``coef_tready`` patterns, packet and
        beat checks
+   * - ``tb/dea_tb_deposit.sv``
+     - top of the ``clip_saturate`` run only: the bench and a deposit of
+       the CLIPPED counter
    * - ``model/dea_model.py``
      - whole-estimate model, chaining the front, accumulator and solver
        unit models
@@ -59,7 +62,7 @@ each plusargs entry, with ``+period_ns`` appended last:
 
 .. code-block:: sh
 
-   verilator --binary --timing -j 4 --top-module chakwal_dea_tb \
+   verilator --binary --timing -Wno-fatal -j 4 --top-module chakwal_dea_tb \
        tb/dea_tb_pkg.sv tb/dea_tb_ahb.sv tb/dea_tb_stream.sv \
        tb/dea_tb_coef.sv tb/chakwal_dea_tb.sv rtl/*.sv tb/macros/*.v \
        tb/cells/ICGx1_ASAP7_75t_L.v
@@ -164,6 +167,14 @@ file fails the run before any design check.
        it, and with four band 1 reference samples at the corners of the I/Q
        range (±30,000 ± 30,000j), where the basis products saturate
      - one, 3 blocks
+   * - ``clip_drop``
+     - 4 of both bands, then 2 made like the clipped block of
+       ``clipped_block``, both clipped
+     - 0: bursts 4, 0, 5, 1, 2; 1: bursts 2, 3, 4, 5, 0; each averages 3
+       clean blocks
+   * - ``clip_final``
+     - 7 of both bands, then 1 clipped as above
+     - one of 8 clean blocks: bursts 0 to 7, then block 3 again
 
 Estimates that compare coefficients use a PIVOT_FLOOR of 0x10. The cubic
 basis terms lie far below R11, so the reset value 0x100 flags many carrier
@@ -434,6 +445,115 @@ control section.
   beat. A beat every other cycle is the stream's full rate, not a rule that
   the design relies on.
 
+Clip-drop revision
+==================
+
+The clip-drop revision ``chakwal_dea_eco`` is simulated from the patched
+copy of the RTL that ``make eco-rtl`` writes to ``build/eco/rtl``. Its
+sign-off runs are the base's, except that ``+test=clip_drop +seed=13
++watchdog_us=400`` takes the place of ``+test=clipped``, which expects the
+clipped block to be used. The reference model takes the revision as a
+setting. For every estimate of ``clip_drop`` and ``clip_final`` the
+generator checks that the base would give other results, and so would an
+accumulator that a clipped block still writes without counting it.
+
+An estimate of these cases lists every burst that it is sent, clipped ones
+included. CONFIG.BLOCKS counts the clean blocks, and the case parameter is
+the CLIPPED value that the estimate ends with. As in the base runs, one
+burst more follows the last. Each estimate is checked the same way:
+
+* A thousand cycles after the last burst's capture, the clipped blocks
+  before it have passed the accumulator and the last clean block has not
+  reached it. BLOCKS_DONE must then read BLOCKS − 1, CLIPPED the case's
+  value, and STATUS BUSY without DONE.
+* No coefficient beat may appear before the last burst's final capture beat
+  plus the seven basis passes (1,792 cycles), because no solve may start
+  before the last clean block accumulates.
+* At the end, DROPPED equals the number of bursts, CLIPPED the case's
+  value, every packet beat the model's, and every 37th bin reads back over
+  AHB.
+
+The run takes these steps in order. Bursts marked c are clipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Step
+     - Bursts
+     - What it shows
+   * - two clipped last blocks
+     - ``clip_drop`` 1: 2, 3, 4c, 5c, 0
+     - two clipped blocks in a row where the third block is due; the solve
+       waits for block 0
+   * - clipped first and middle blocks
+     - ``clip_drop`` 0: 4c, 0, 5c, 1, 2
+     - block 0 writes the records without adding. The accumulator still
+       holds the previous estimate's records, so block 0 would add to them
+       if the clipped block 4 were taken as the estimate's first write
+   * - every block clipped
+     - 4c, 4c, 4c, 4c with BLOCKS 3
+     - after each burst BLOCKS_DONE reads 0, DROPPED and CLIPPED count the
+       bursts, STATUS stays BUSY and no interrupt rises. ABORT lands while
+       the fourth block passes the accumulator, the counts keep their
+       values and no packet follows
+   * - abort in a clipped capture
+     - 1c, aborted halfway through its capture
+     - the block is never captured, so CLIPPED reads 0 and DROPPED 1 (the
+       leading beat), and no packet follows
+   * - abort in a clipped accumulation
+     - 0, 1c, aborted while 1 passes the accumulator
+     - BLOCKS_DONE 1, CLIPPED 1, no packet
+   * - clipped eighth block
+     - ``clip_final``: 0 to 6, 7c, 3
+     - seven clean blocks and a clipped eighth: before the last burst
+       BLOCKS_DONE reads 7 and CLIPPED 1, and the solve waits for block 3.
+       It also shows that an estimate after the aborts starts clean
+
+The block numbers of the last three steps are those of ``clip_final``,
+found by their clip flags.
+
+On the base RTL the run fails from its first estimate. The base accumulates
+every block, so each estimate ends after its first BLOCKS bursts. A coefficient
+beat arrives before the last burst is sent, BLOCKS_DONE reads one more
+than expected and STATUS shows DONE before the last block, DROPPED counts
+only the bursts up to the early end, and the packet differs from the
+model. In the every-block-clipped step BLOCKS_DONE counts the clipped
+blocks and a packet arrives that no estimate expects.
+
+Saturation of CLIPPED
+---------------------
+
+CLIPPED reaches its saturation at 0xFFFF only after 65,535 clipped blocks,
+about 250 million cycles or three hours of simulation, so no sign-off run
+reaches it. The run ``+test=clip_saturate`` sets the counter near its top
+with a deposit instead. The signed-off bench never reaches inside ``dut``,
+so the deposit comes from a separate top, ``dea_tb_deposit``, which holds
+the bench as ``bench``. When the bench asks, between two blocks, it writes
+0xFFFD into ``dut.u_sequencer.clipped_q`` on a falling ``core_clk`` edge,
+and the counter's own logic counts on from there. Without that top the run
+fails at the deposit. The run is not part of sign-off and is meant for the
+clip-drop RTL only:
+
+.. code-block:: sh
+
+   make eco-rtl
+   verilator --binary --timing -Wno-fatal -j 4 --top-module dea_tb_deposit \
+       tb/dea_tb_pkg.sv tb/dea_tb_ahb.sv tb/dea_tb_stream.sv \
+       tb/dea_tb_coef.sv tb/chakwal_dea_tb.sv tb/dea_tb_deposit.sv \
+       build/eco/rtl/*.sv tb/macros/*.v tb/cells/ICGx1_ASAP7_75t_L.v
+   obj_dir/Vdea_tb_deposit +test=clip_saturate +seed=14 +period_ns=1.01725
+
+The run sends five clipped blocks, then the estimate of ``clip_final``.
+CLIPPED must read 1 and 2, then 0xFFFD after the deposit, then 0xFFFE,
+0xFFFF and 0xFFFF, with BLOCKS_DONE at 0 and STATUS BUSY throughout. The
+clean blocks then follow as in the clipped-eighth-block step, CLIPPED stays
+at 0xFFFF through the clipped eighth block, and the packet must match the
+model. On a copy of the RTL whose counter wraps, the run fails with CLIPPED
+reading 0 after the fifth block. On the base RTL it fails on BLOCKS_DONE.
+The deposit shows the saturation and that blocks are still dropped while
+CLIPPED is full. It does not show the 65,535 blocks that lead there.
+
 Mutation results
 ================
 
@@ -503,11 +623,11 @@ file, and both runs must fail. There is no capture cycle and no ATPG.
 What is not checked
 ===================
 
-* The clip-drop revision's behaviour. The base runs only check that
-  CLIPPED counts the block and that the block is still used.
 * Scan, ``test_mode`` and leaving it in the RTL bench. The scan shift
   simulation covers them on the netlist.
-* Saturation of DROPPED and CLIPPED at 65,535, which no run reaches.
+* Saturation of DROPPED at 65,535, which no run reaches, and of CLIPPED
+  from reset. The ``clip_saturate`` run reaches the latter only by a
+  deposit, outside sign-off.
 * Block counts other than 3, 8 and 16. FFT_SHIFT takes only the values 5
   to 8 and REF_DELAY only 1 to 6, while PATH takes all eight values.
 * A CONTROL write that carries several commands at once.

@@ -2,6 +2,7 @@
 """Writes the testbench vectors under tests/cases/, one folder per case."""
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -403,12 +404,29 @@ def clipped_block_case():
     return case
 
 
+def leaked_blocks(case, burst_indices):
+    """The blocks that the accumulator would hold if a clipped block still
+    wrote it but did not count. Until the first clean block every block is
+    written as the first, and from it on every block adds."""
+    for place, index in enumerate(burst_indices):
+        if not any(case.blocks[index].clip):
+            return burst_indices[place:]
+    return []
+
+
 def clip_drop_estimate(case, burst_indices, config):
-    """An estimate of the clip-drop revision that the base would end differently."""
+    """An estimate of the clip-drop revision that the base, and an
+    accumulator that clipped blocks still write, would end differently."""
     results = case.add_captured_estimate(burst_indices, config, "eco")
     base, _, _ = captured_estimate(case.captured(burst_indices), config, "base")
     if base == results:
         raise ValueError("%s: the base gives the same results for blocks %s" % (case.name, burst_indices))
+    leaked = leaked_blocks(case, burst_indices)
+    if len(leaked) > config.blocks:
+        leaky_config = copy.copy(config)
+        leaky_config.blocks = len(leaked)
+        if estimate([case.blocks[i].samples() for i in leaked], leaky_config) == results:
+            raise ValueError("%s: summing the clipped blocks of %s changes no result" % (case.name, burst_indices))
     return results
 
 
