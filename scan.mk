@@ -2,6 +2,11 @@
 
 SCAN_DB ?= $(FLOW_DIR)/5_stitch.odb
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+
+# The stage that SCAN_DB names needs a key when the rules are read. The ECO's
+# database gets its key in eco.mk, which reads this file again.
+ifdef key.$(notdir $(SCAN_DB))
+
 SCAN_DIR = $(FLOW_DIR)/scan_shift
 SCAN_NETLIST = $(SCAN_DIR)/$(basename $(notdir $(SCAN_DB))).v
 SCAN_NETLIST_PRODUCT = scan_shift/$(basename $(notdir $(SCAN_DB))).v
@@ -37,3 +42,5 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	grep -q "^SCAN SHIFT FAIL" $(FLOW_DIR)/logs/scan_shift_exchanged.log
 	grep -q "^chain 14: measured length and inversion" $(FLOW_DIR)/logs/scan_shift_exchanged.log
 	@echo "both broken chain orders failed, as expected"
+
+endif

@@ -2,8 +2,9 @@
 
 SIGNOFF_CONFIG = signoff/chakwal_dea.toml
 SIGNOFF_JOBS ?= 8
-XCHECK_DIR = build/xcheck
-XCHECK_SOURCES = tb/xcheck_tb.sv $(wildcard rtl/*.sv) $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v)
+XCHECK_DIR ?= build/xcheck
+XCHECK_RTL ?= $(wildcard rtl/*.sv)
+XCHECK_SOURCES = tb/xcheck_tb.sv $(XCHECK_RTL) $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v)
 
 .PHONY: vectors check-vectors bench function xcheck xcheck-bad early signoff signoff-run signoff-part ci ci-parts
 
@@ -58,7 +59,13 @@ SIGNOFF_PARTS = \
   chakwal_dea.scan-shift \
   chakwal_dea.xcheck \
   chakwal_dea.clock-tree \
-  chakwal_dea.vt-share
+  chakwal_dea.vt-share \
+  chakwal_dea_eco.build \
+  chakwal_dea_eco.run \
+  chakwal_dea_eco.scan-shift \
+  chakwal_dea_eco.xcheck \
+  chakwal_dea_eco.clock-tree \
+  chakwal_dea_eco.vt-share
 
 part.chakwal_dea.build = gds views
 part.chakwal_dea.run = signoff-run
@@ -66,6 +73,14 @@ part.chakwal_dea.scan-shift = scan-shift SCAN_DB=$(FLOW_DIR)/9_final.odb
 part.chakwal_dea.xcheck = xcheck
 part.chakwal_dea.clock-tree = clock-tree
 part.chakwal_dea.vt-share = vt-share
+
+# The clip-drop revision, from the base's routed database (eco.mk)
+part.chakwal_dea_eco.build = eco-gds eco-timing views-eco
+part.chakwal_dea_eco.run = signoff-run-eco
+part.chakwal_dea_eco.scan-shift = scan-shift-eco
+part.chakwal_dea_eco.xcheck = xcheck-eco
+part.chakwal_dea_eco.clock-tree = clock-tree-eco
+part.chakwal_dea_eco.vt-share = vt-share-eco
 
 signoff:
 	rm -rf $(SIGNOFF_RESULTS)
@@ -105,4 +120,4 @@ ci:
 	$(MAKE) -k -j$(CI_JOBS) --output-sync=target --no-print-directory FLOW_DIR=$(CI_FLOW_DIR) PLACE_SCRIPT=flow/ci_place.tcl \
 	  PLACE_THREADS=$(CI_PLACE_THREADS) ci-parts
 
-ci-parts: flow-ci early function xcheck xcheck-bad check-vectors
+ci-parts: flow-ci early function xcheck xcheck-bad check-vectors bench-eco early-eco

@@ -1,6 +1,12 @@
 # Hand-off views and layout checks of the finished block, included by the Makefile
 
-FINAL_DB = $(FLOW_DIR)/9_final.odb
+# The routed stage that the views are written from. The ECO's make names its
+# own stage, whose key eco.mk defines only after this file is read, so there
+# the rules below are skipped and eco.mk reads the file again.
+FINAL_STAGE ?= 9_final
+ifdef key.$(FINAL_STAGE).odb
+
+FINAL_DB = $(FLOW_DIR)/$(FINAL_STAGE).odb
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEWS_SDC = $(FLOW_DIR)/func_no_driver.sdc
 SPEF_VIEW = $(VIEWS_DIR)/chakwal_dea.spef
@@ -38,21 +44,21 @@ UTILISATION_MAX ?= 0.54
 views: $(VIEWS)
 
 # Views
-$(VIEWS_DIR)/chakwal_dea.gds: $(call stage,views/chakwal_dea.gds,9_final.gds)
+$(VIEWS_DIR)/chakwal_dea.gds: $(call stage,views/chakwal_dea.gds,$(FINAL_STAGE).gds)
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/9_final.gds $@
+	cp $(FLOW_DIR)/$(FINAL_STAGE).gds $@
 	$(call stamp,views/chakwal_dea.gds)
 
 $(VIEWS_DIR)/chakwal_dea.lef $(VIEWS_DIR)/chakwal_dea.v $(VIEWS_DIR)/chakwal_dea_power.v $(VIEWS_DIR)/chakwal_dea_pins.csv &: \
-  $(call stage,views/chakwal_dea.lef,9_final.odb,flow/views.tcl $(SETTINGS))
+  $(call stage,views/chakwal_dea.lef,$(FINAL_STAGE).odb,flow/views.tcl $(SETTINGS))
 	mkdir -p $(FLOW_DIR)/logs
-	$(TIME) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 \
+	VIEWS_DB=$(FINAL_DB) $(TIME) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/views.log; exit 1)
 	$(call stamp,views/chakwal_dea.lef)
 
-$(SPEF_VIEW): $(call stage,views/chakwal_dea.spef,9_final.odb,flow/views_spef.tcl flow/timing_session.tcl $(SETTINGS))
+$(SPEF_VIEW): $(call stage,views/chakwal_dea.spef,$(FINAL_STAGE).odb,flow/views_spef.tcl flow/timing_session.tcl $(SETTINGS))
 	mkdir -p $(FLOW_DIR)/logs
-	$(TIME) $(OPENROAD) flow/views_spef.tcl > $(FLOW_DIR)/logs/views_spef.log 2>&1 \
+	VIEWS_DB=$(FINAL_DB) $(TIME) $(OPENROAD) flow/views_spef.tcl > $(FLOW_DIR)/logs/views_spef.log 2>&1 \
 	  || (tail -5 $(FLOW_DIR)/logs/views_spef.log; exit 1)
 	$(call stamp,views/chakwal_dea.spef)
 
@@ -65,30 +71,30 @@ $(VIEWS_SDC): constraints/func.sdc
 # One corner a session, because with both loaded the fast view takes the
 # slow corner's clock-to-output.
 liberty_view = mkdir -p $(FLOW_DIR)/logs && \
-  VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(TIMING_SPEF) \
+  VIEWS_DB=$(FINAL_DB) VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(TIMING_SPEF) \
   $(TIME) $(OPENROAD) flow/views_liberty.tcl > $(FLOW_DIR)/logs/views_liberty_$(1).log 2>&1 \
   || (tail -20 $(FLOW_DIR)/logs/views_liberty_$(1).log; exit 1)
 LIBERTY_INPUTS = flow/views_liberty.tcl flow/timing_session.tcl constraints/func.sdc $(SETTINGS)
 
-$(VIEWS_DIR)/chakwal_dea_SS.lib: $(call stage,views/chakwal_dea_SS.lib,9_final.odb $(TIMING_SPEF_PRODUCT),$(LIBERTY_INPUTS)) $(VIEWS_SDC)
+$(VIEWS_DIR)/chakwal_dea_SS.lib: $(call stage,views/chakwal_dea_SS.lib,$(FINAL_STAGE).odb $(TIMING_SPEF_PRODUCT),$(LIBERTY_INPUTS)) $(VIEWS_SDC)
 	$(call liberty_view,SS)
 	$(call stamp,views/chakwal_dea_SS.lib)
 
-$(VIEWS_DIR)/chakwal_dea_FF.lib: $(call stage,views/chakwal_dea_FF.lib,9_final.odb $(TIMING_SPEF_PRODUCT),$(LIBERTY_INPUTS)) $(VIEWS_SDC)
+$(VIEWS_DIR)/chakwal_dea_FF.lib: $(call stage,views/chakwal_dea_FF.lib,$(FINAL_STAGE).odb $(TIMING_SPEF_PRODUCT),$(LIBERTY_INPUTS)) $(VIEWS_SDC)
 	$(call liberty_view,FF)
 	$(call stamp,views/chakwal_dea_FF.lib)
 
 sdc_view = mkdir -p $(FLOW_DIR)/logs && \
-  VIEWS_MODE=$(1) VIEWS_SPEF=$(TIMING_SPEF) \
+  VIEWS_DB=$(FINAL_DB) VIEWS_MODE=$(1) VIEWS_SPEF=$(TIMING_SPEF) \
   $(TIME) $(OPENROAD) flow/views_sdc.tcl > $(FLOW_DIR)/logs/views_sdc_$(1).log 2>&1 \
   || (tail -20 $(FLOW_DIR)/logs/views_sdc_$(1).log; exit 1)
 SDC_INPUTS = flow/views_sdc.tcl flow/timing_session.tcl $(SETTINGS)
 
-$(VIEWS_DIR)/chakwal_dea_func.sdc: $(call stage,views/chakwal_dea_func.sdc,9_final.odb $(TIMING_SPEF_PRODUCT),constraints/func.sdc $(SDC_INPUTS))
+$(VIEWS_DIR)/chakwal_dea_func.sdc: $(call stage,views/chakwal_dea_func.sdc,$(FINAL_STAGE).odb $(TIMING_SPEF_PRODUCT),constraints/func.sdc $(SDC_INPUTS))
 	$(call sdc_view,func)
 	$(call stamp,views/chakwal_dea_func.sdc)
 
-$(VIEWS_DIR)/chakwal_dea_shift.sdc: $(call stage,views/chakwal_dea_shift.sdc,9_final.odb $(TIMING_SPEF_PRODUCT),constraints/shift.sdc $(SDC_INPUTS))
+$(VIEWS_DIR)/chakwal_dea_shift.sdc: $(call stage,views/chakwal_dea_shift.sdc,$(FINAL_STAGE).odb $(TIMING_SPEF_PRODUCT),constraints/shift.sdc $(SDC_INPUTS))
 	$(call sdc_view,shift)
 	$(call stamp,views/chakwal_dea_shift.sdc)
 
@@ -144,3 +150,5 @@ spef-unrouted-bad: $(FINAL_DB)
 	! FLOW_DIR=$(FLOW_DIR)/tests/unrouted $(OPENROAD) flow/views_spef.tcl > $(FLOW_DIR)/logs/spef_unrouted.log 2>&1
 	grep -q "is not routed" $(FLOW_DIR)/logs/spef_unrouted.log
 	@echo "SPEF step refused the unrouted database, as expected"
+
+endif

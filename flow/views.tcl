@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set views $flow_dir/views
 file mkdir $views
-read_db $flow_dir/9_final.odb
+set database $flow_dir/9_final.odb
+if {[info exists ::env(VIEWS_DB)]} {
+  set database $::env(VIEWS_DB)
+}
+read_db $database
 set block [ord::get_db_block]
 
 # Abstract

@@ -2,6 +2,9 @@
 source [file join [file dirname [info script]] timing_session.tcl]
 
 set database $flow_dir/9_final.odb
+if {[info exists ::env(VIEWS_DB)]} {
+  set database $::env(VIEWS_DB)
+}
 set spef $flow_dir/views/$design.spef
 
 read_db $database
