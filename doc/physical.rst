@@ -627,6 +627,21 @@ share their flop's clock pin. If the flop D pins (18.2 ps at the 99.9th
 percentile) need more, it must come from the uniform margin or from the
 route repair.
 
+The closure run ``r3-closure`` showed where the flop D pins' tail lies.
+Its only functional hold misses after extraction were five capture inputs
+(``cap_tdata[3]`` to ``u_input/cap_data[3]_reg``, -8.3 ps at FF), which the
+global-route repair had left at its 10 ps margin, so they lost 18.3 ps. Their
+registers are clocked 49 ps after the mean arrival from which the port
+budgets count, and the port's input delay stays put while the register's
+clock moves with routing. A port path is the only path into these
+registers, so here a clock-pin uncertainty does what it could not do for
+the other flops. The global-route sessions (``flow/repair.tcl``) find the
+registers that a capture, reference, coefficient-ready or scan input reaches
+with under 40 ps of hold slack and give their clock pins 28 ps of hold
+uncertainty, 20 ps over the clock's 8 ps. That leaves 11.7 ps over the loss
+seen on ``r3-closure``. The same session reuses the macro pins' 23 ps, and
+the shift-mode hold session at global route takes both.
+
 For the tree stage, the placement estimates lose up to 25.8 ps at the
 99.9th percentile and 57.5 ps at worst. Those figures also contain the
 route stage's own repairs, so they give no clean margin. The tree stage

@@ -1,0 +1,510 @@
+=======================
+Chakwal-DEA integration
+=======================
+
+Chakwal-DEA is handed to the SoC as a hard block. It is the routed, flat
+layout of the frequency-domain dual-band DPD error analyzer in ASAP7, on an
+L-shaped outline that wraps the observation front end. We deliver two
+revisions. The base, ``chakwal_dea``, averages every captured block. The
+clip-drop revision, ``chakwal_dea_eco``, is the base RTL with
+``eco/clip_drop.patch`` applied, and it leaves out of the average any block
+in which a capture sample is flagged clipped. The clip-drop revision is made
+as an ECO on the base's routed database, so the two share the outline, the
+pins, the power grid and the clock tree, and either one drops into the same
+place in the SoC floorplan.
+
+What the block does at its ports and registers is given in the Chakwal-DEA
+interface. The floorplan, power grid and constraints are derived in
+Floorplan and clocking. This guide collects what the SoC needs from both
+and says which views to take and how far to trust them.
+
+Outline
+=======
+
+The die is a square box with a notch cut out of its lower left corner. The
+observation front end is placed in the notch, with its capture pins facing
+ours on the notch's inner vertical edge. Coordinates below are in um from
+the lower left corner of the box. The outline is derived from the
+synthesized netlist each time the floorplan stage runs (Chakwal-DEA
+specification, section RTL freeze and outline), and the clip-drop revision
+keeps the base's.
+
+.. figure-from: r3-closure
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value (run ``r3-closure``)
+   * - die bounding box
+     - 261.36 x 261.36 um, 68,309 um²
+   * - notch
+     - 104.544 x 116.64 um, from (0, 0) to (104.544, 116.64)
+   * - die area of the L
+     - 56,115 um²
+   * - core
+     - the L inset by 2.16 um on every edge, notch edges included
+
+The block's database carries a placement blockage and routing obstructions
+on M1 to M9 over the notch. In the LEF abstract the macro's SIZE is the
+bounding box, because LEF gives a macro a rectangle, and the L is carried by
+the obstructions. These cover the whole L on every metal layer that the
+block uses (M1 to M9) and leave the notch free on all of them. The SoC
+therefore routes nothing across the block, and it may place and route the
+front end anywhere inside the notch.
+
+Pins
+====
+
+The block has 298 signal pins, 0.192 um long, on the die edge. Pins on the
+vertical edges are on M4 and pins on the horizontal edges on M5. Each group
+of ports is spread over its own stretch of edge, on free tracks of its
+layer and in bus order, and the capture pins stand 4 tracks (0.192 um)
+apart. The west edge and the notch's top edge carry no pin.
+
+.. figure-from: r3-closure
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge in the pin order file
+     - Layer
+     - Pins
+     - Ports, in order along the edge
+     - Stretch (um, run ``r3-closure``)
+   * - ``north`` (top)
+     - M5
+     - 67
+     - ``core_clk``, ``core_rst_n``, then ``ref_tdata[0]`` to
+       ``ref_tdata[63]``, ``ref_tvalid``, west to east
+     - x 21.4 to 22.9 for the clock and reset, x 23.9 to 93.3 for the
+       reference stream, over the FFT channel
+   * - ``east`` (right)
+     - M4
+     - 163
+     - ``coef_tdata[0]`` to ``[63]``, ``coef_tid[0]`` to ``[2]``,
+       ``coef_tlast``, ``coef_tready``, ``coef_tvalid``, then
+       ``fabric_clk``, ``fabric_rst_n``, then the AHB-Lite ports
+       (``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
+       ``ahb_hwdata``, ``ahb_hwrite``, ``ahb_irq``), south to north
+     - y 89.2 to 124.8 for the coefficient stream, y 125.3 to 126.3 for
+       the fabric clock and reset, y 126.8 to 172.0 for AHB-Lite, all in
+       the band between the two macro tiers
+   * - ``notch_west`` (the notch's inner vertical edge)
+     - M4
+     - 34
+     - ``cap_tdata[0]`` to ``[31]``, ``cap_tuser``, ``cap_tvalid``, south
+       to north
+     - y 109.1 to 115.6, just below the notch's inner corner
+   * - ``south`` (bottom)
+     - M5
+     - 34
+     - ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to
+       ``[15]``, ``test_mode``, west to east
+     - x 183.4 to 239.4, at the mouth of the lower solver channel
+
+The right-edge pins stay within the band because the result macros stand
+flush with that edge above and below it. The counts per edge match the pin
+order file of run ``r1-trial-route``, whose ports were the same.
+
+The pin order view, ``chakwal_dea_pins.csv``, has the columns ``port``,
+``direction``, ``edge``, ``layer``, ``x_um`` and ``y_um``, one row for each
+pin, with the pin's centre. ``flow/views.tcl`` names each edge of the L by
+the side that it faces (``east``, ``north``, ``south``, ``west``) and the
+two edges of the notch ``notch_west`` and ``notch_south``, since they are
+not on the bounding box. Each pin goes to its nearest edge. Rows are sorted
+by edge name, then along the edge, west to east on a horizontal edge and
+south to north on a vertical one. Within a group the ports stand in the
+order in which the floorplan stage placed them, with the bus names in
+alphabetical order and each bus from bit 0 up.
+
+Power
+=====
+
+The supply pins are the M9 straps of the block's grid, VDD and VSS, and no
+other layer carries a supply pin. M8 and M9 carry power only. The M9 straps
+run north to south, 1.6 um wide, one VDD and one VSS strap in each 20 um of
+width with 1.6 um between them. Under them the M8 straps run east to west
+with the same width and pitch, and the block connects M8 to M9 wherever they
+cross. The shapes to connect to are the VDD and VSS pins of the LEF
+abstract.
+
+.. figure-from: r3-closure
+
+On the floorplan of run ``r3-closure`` there are 13 straps of each net,
+with VSS to the west in each pair. The five pairs over the notch's columns
+start 1 um above the notch's top edge, and the eight pairs east of it run
+the full height of the core.
+
+.. figure-from: r3-closure
+
+The block's share of the supply budget is a static drop of 3 % per rail
+(21 mV of the typical corner's 0.7 V), counted from the M9 pins down to the
+cell rails. The drop in the SoC's grid that feeds these pins adds to it, so
+the SoC's own share must leave room for the block's full 3 %. On run
+``r3-closure`` sign-off's power figure was 70.7 mW, which is about 101 mA
+per rail, and its static IR check passed within 3 % on both rails. The
+record of that run gives no drop figure. Run ``grid-study`` measured the
+present grid at 0.83 % on VDD (5.8 mV) and 0.78 % on VSS (5.5 mV), worst at
+``u_fft/u_delay64/u_macro``. Both rest on the specification's macro power
+(4 mW a 256x128 macro, 2 mW a two-port macro) and the macros' typical-only
+Liberty view, so they are estimates.
+
+Clocks and resets
+=================
+
+The block has two clocks, asynchronous to each other, and a reset for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Function
+   * - ``core_clk``
+     - north
+     - 983.04 MHz (1017.25 ps), every datapath unit, the sequencer, the
+       output unit and the core half of the crossing
+   * - ``core_rst_n``
+     - north
+     - active low, asserted asynchronously and released through the reset
+       synchroniser ``u_sync_reset`` on the second ``core_clk`` edge
+   * - ``fabric_clk``
+     - east
+     - 400 MHz (2500 ps), the AHB-Lite slave, the registers and the fabric
+       half of the crossing
+   * - ``fabric_rst_n``
+     - east
+     - active low, used as a synchronous reset, so the SoC's bus reset
+       controller must release it on a ``fabric_clk`` edge
+
+``core_rst_n`` must be held low for at least 24 ``core_clk`` cycles and
+``fabric_rst_n`` for at least 8 ``fabric_clk`` cycles, with both clocks
+running. The fabric clock must run during a core reset, because the fabric
+has to drop a pending request before the core leaves reset. What each reset
+does alone is given in the Chakwal-DEA interface, section Where requests
+meet, and in the specification, section Resets.
+
+Every signal between the clocks passes through ``dea_crossing``. Besides
+the reset synchroniser, seven two-flop synchronisers carry levels between
+the domains, and the command, read address, locked configuration and read
+word are held registers qualified by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchroniser
+     - From
+     - Into
+   * - ``u_sync_reset``
+     - ``core_rst_n``
+     - core (release only)
+   * - ``u_crossing/u_sync_request``
+     - fabric request
+     - core
+   * - ``u_crossing/u_sync_ack``
+     - core acknowledge
+     - fabric
+   * - ``u_crossing/u_sync_busy``, ``u_sync_done``, ``u_sync_aborted``,
+       ``u_sync_held``
+     - core status levels
+     - fabric
+   * - ``u_crossing/u_sync_core_reset``
+     - core's synchronised reset
+     - fabric (STATUS.CORE_RESET)
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency
+1017.25`` with its hold check removed, in both directions and both modes.
+There is no clock group and no setup false path between the clocks. The
+SoC's constraints must keep these bounds, which the SDC views carry.
+
+.. figure-from: r3-closure
+
+The clock trees are inside the block. On run ``r3-closure`` at SS, on the
+extracted database, ``core_clk`` reached its sinks after up to 557.3 ps
+(macro clock pins 452 to 546 ps) with 136.0 ps of skew, and ``fabric_clk``
+after up to 130.1 ps with 18.9 ps of skew. The core clock misses the
+project's working bounds of 60 ps skew and 400 ps insertion, as
+``signoff/pending`` lists.
+
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the block's
+registers, which the SDC finds from the clock tree with the sign-off's
+``sdc.tcl`` helper. Every input is assumed driven by ``BUFx4_ASAP7_75t_R``
+and every port loaded with 5 fF. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode (ps)
+     - Shift mode (ps)
+   * - ``cap_*`` in
+     - ``core_clk``
+     - 360
+     - bounded by 10,000
+   * - ``ref_*`` in
+     - ``core_clk``
+     - 510
+     - bounded by 10,000
+   * - ``coef_tready`` in, other ``coef_*`` out
+     - ``core_clk``
+     - 460
+     - bounded by 10,000
+   * - ``ahb_*`` in, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 1,250
+     - bounded by 10,000
+   * - ``ahb_*`` out
+     - ``fabric_clk``
+     - 1,100
+     - bounded by 10,000
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``core_clk``
+     - bounded by 1,017.25
+     - 2,500
+   * - ``scan_in[15:14]``, ``scan_out[15:14]``
+     - ``fabric_clk``
+     - bounded by 1,017.25
+     - 2,500
+   * - ``core_rst_n``
+     - none
+     - bounded by 1,017.25
+     - bounded by 1,017.25
+
+"Bounded by" is a ``set_max_delay -ignore_clock_latency`` of that many ps
+with the hold check removed, for a port that carries no traffic in the mode.
+
+.. figure-from: r3-closure
+
+On run ``r3-closure`` setup is met in both modes at both corners, with
++8.1 ps at SS in functional mode and +207.4 ps in shift mode. Hold is not
+met everywhere. Five capture inputs miss by up to 8.3 ps at FF and 7.9 ps
+at SS (``cap_tdata[3]`` to ``u_input/cap_data[3]_reg``), because their
+registers are clocked 49 ps after the mean arrival. In shift mode seven
+paths from ``scan_in`` to the first flop of a chain miss by up to 108.0 ps
+at SS. Until they are closed, the front end must hold each capture input
+for at least 8.3 ps after the clock edge that the budgets count from, and
+the tester must hold each scan input for 108.0 ps after its shift edge.
+
+Scan and test mode
+==================
+
+Every flop of the block is a scan flop apart from the synchronisers, and
+every clock gate takes ``scan_en`` on its test enable. There are 16 chains.
+Chains 0 to 13 run on ``core_clk`` and chains 14 and 15 on ``fabric_clk``,
+so no chain mixes the clocks and no chain ends on a synchroniser. Both
+clocks shift at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``test_mode``
+     - high during test. It bypasses the core reset synchroniser, so that
+       ``core_rst_n`` reaches the core flops directly
+   * - ``scan_en``
+     - high to shift. Every scan flop then takes its chain input and every
+       clock gate is open
+   * - ``scan_in[i]``
+     - first scan input of chain i
+   * - ``scan_out[i]``
+     - QN of the last flop of chain i
+
+Every scan flop (``SDFH``) has only a QN output, so each flop inverts the
+shifted bit and a chain of n flops gives its stream back after n cycles,
+inverted n times. While the chains shift, the tester holds ``core_rst_n``
+steady. Leaving ``test_mode`` needs both resets. The RTL ties
+``scan_out`` low, because the chains are stitched after placement, so
+only the layout netlist carries them.
+
+The chain order file is written by the stitching stage to
+``build/flow/scan_chains.txt``, with the header line ``# chain position
+clock flop inverting`` and one line for each flop: its chain, its position
+from 0 at ``scan_in``, its clock, its instance name and 1 for the
+inversion. ``make scan-shift`` simulates the chains against this file. On
+run ``r2-freeze-route`` it passed on all 16 chains, 16,136 flops in all.
+The clip-drop revision has a file of its own (see Revisions).
+
+Hand-off views
+==============
+
+``make views`` writes the base's views from the finished database,
+``build/flow/9_final.odb``, into ``build/flow/views``. ``make views-eco``
+runs the same rules in the clip-drop revision's build folder,
+``build/eco/flow``, on its finished database ``9_eco.odb``, and writes into
+``build/eco/flow/views``. It first builds whatever the ECO's stages still
+lack, starting from the base's finished database in ``build/flow``
+(``ECO_BASE_DIR``). The two sets have the same file names, so they are
+kept apart by folder. Each view is made again only when its inputs change,
+and each script writes its log under ``logs/`` in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Contents
+   * - ``chakwal_dea.gds``
+     - ``make gds`` (``make eco-gds``), copied
+     - the layout, merged in KLayout from the DEF with the platform's LVT
+       and SLVT cell layouts. The SRAM macros have no layout in the kit, so
+       their cells are empty
+   * - ``chakwal_dea.lef``
+     - ``flow/views.tcl``
+     - the abstract from ``write_abstract_lef -bloat_occupied_layers``,
+       with each full-box obstruction cut back to the L
+   * - ``chakwal_dea.v``
+     - ``flow/views.tcl``
+     - netlist for timing, without supply pins, taps, fillers and decaps
+   * - ``chakwal_dea_power.v``
+     - ``flow/views.tcl``
+     - netlist for LVS, with supply pins and every cell
+   * - ``chakwal_dea_pins.csv``
+     - ``flow/views.tcl``
+     - pin order (section Pins)
+   * - ``chakwal_dea.spef``
+     - ``flow/views_spef.tcl``
+     - OpenRCX parasitics of the routed block. The platform has one set of
+       extraction rules, so the one file serves both corners. The script
+       refuses a database without wires
+   * - ``chakwal_dea_SS.lib``, ``chakwal_dea_FF.lib``
+     - ``flow/views_liberty.tcl``, one session a corner
+     - timing model of the block in functional mode, library
+       ``chakwal_dea_SS`` or ``chakwal_dea_FF``, cell ``chakwal_dea``
+   * - ``chakwal_dea_func.sdc``, ``chakwal_dea_shift.sdc``
+     - ``flow/views_sdc.tcl``
+     - each mode's constraints as the timer resolved them on the routed
+       block at SS
+
+The SDC views are written with ``write_sdc`` after the mode's SDC has been
+read on the routed block. They carry the port reference registers that the
+SDC chose from the clock arrivals, so the SoC can read them without the
+sign-off's helper. They also carry each mode's case analysis on
+``scan_en`` and ``test_mode``.
+
+Timing models
+-------------
+
+The Liberty views come from ``write_timing_model`` on the routed block with
+its SPEF, and they need some care:
+
+* The SRAM macros have only a typical Liberty view, which both the SS and
+  the FF session read, with the SDC derating the macros by 10 % instead of
+  the 5 % of every other cell. Any arc of the models that passes a macro,
+  and the power and IR figures that rest on the macro view, are estimates.
+* Each view is written in a session that loads one corner only. With both
+  corners loaded, the fast view took the slow corner's clock-to-output.
+* The models are written from ``build/flow/func_no_driver.sdc``, a copy of
+  ``constraints/func.sdc`` without its ``set_driving_cell`` line, because
+  ``write_timing_model`` counts a port's driving cell into every arc. The
+  SoC's own drivers are then applied to the models' tables by the SoC's
+  timer.
+* Only the functional mode is modelled. Shift-mode timing at the SoC comes
+  from the netlist, the SPEF and ``chakwal_dea_shift.sdc``.
+* The models hold the port arcs only. The crossings and the paths between
+  registers are timed inside the block by its sign-off.
+
+The port timing of each Liberty view must agree with the block's own timing
+of the same ports at the same corner, as a flat session on the netlist, the
+SPEF and the SDC view gives it: the setup and hold constraint at each input
+against the input port's path to its first register, and the
+clock-to-output of each output against the register-to-port path. We have
+not yet made this comparison on any database, so until it is recorded the
+models are to be checked against the flat netlist before the SoC relies on
+them.
+
+``TIMING_SPEF`` selects the parasitics of the Liberty and SDC views. It
+defaults to the SPEF view. Left empty, it times the block on placement
+estimates, which only serves to work on the scripts, and such views must
+not be handed off.
+
+Revisions
+=========
+
+The two revisions differ in one line of the sequencer (Chakwal-DEA
+specification, section Clip-drop revision). The accept bit that each block
+carries from the end of its capture is a constant one in the base, and in
+the clip-drop revision it is the inverse of the block's clip flag
+(``capture_clip``). The accumulator's macro write enables are ANDed with
+that bit in both revisions, so the change lands on the setup path to those
+write enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``chakwal_dea``
+     - ``chakwal_dea_eco``
+   * - Ports, pins and pin order
+     - as in section Pins
+     - the same, held by the ECO's sign-off
+   * - Outline, M8 and M9 grid, clock tree, placement
+     - as built
+     - the same, held by the ECO's sign-off (at most 200 cells moved)
+   * - Register map and ID (0x0DEA0001)
+     - as in the interface
+     - the same
+   * - Top module of the netlists
+     - ``chakwal_dea``
+     - ``chakwal_dea``
+   * - Flops after synthesis (run ``r2-freeze-route``)
+     - 16,152
+     - 16,153, with the added ``u_input/capture_clip_reg``
+   * - Scan chains
+     - 16, order in ``build/flow/scan_chains.txt``
+     - 16, with ``u_input/capture_clip_reg`` at the end of one core chain,
+       order in ``build/eco/flow/scan_chains_eco.txt``
+   * - A block with a clipped capture sample
+     - averaged in, counted in BLOCKS_DONE
+     - captured and transformed in the usual time, writes nothing, not
+       counted, and another block is captured in its place
+
+The register names of the two revisions match apart from the added flop,
+and the input unit registers the clip flag in both, but the base leaves it
+unread, so synthesis removes it there. The base's next-state gate of
+``u_sequencer/buffer_accept_q_reg`` is replaced by the patch's logic. In
+the base the RTL's ``capture_clip`` is wired to the sequencer and unused.
+
+For software and for the SoC's verification, the outcome differs as the
+interface gives it in section Clipped blocks. In the clip-drop revision the
+results come from the first BLOCKS clean blocks, CLIPPED counts every
+clipped block captured, an estimate takes one more block period (about
+3,860 cycles) for each clipped block, and DONE is set only after BLOCKS
+clean blocks. If every block clips, the estimate stays BUSY until ABORT,
+and CLIPPED shows why. Both revisions count clipped blocks in CLIPPED.
+
+.. figure-from: r3-closure
+
+The ECO stage puts the new flop on a leaf of the input unit's clock branch
+and at the end of the core chain whose last flop lies nearest. Where that
+last flop hangs on another clock leaf, the shift path gets a hold buffer.
+In run ``eco-clip-trial`` on the database of run ``r3-closure``, the stage
+added 9 cells (seven gates, the flop and the buffer), removed one dead gate,
+moved none and left 21 nets to route. The new flop
+joined the end of chain 13. On global-route estimates it gave +463.9 ps of
+setup at ``u_input/capture_clip_reg/D`` and +367.2 ps at
+``u_sequencer/buffer_accept_q_reg/D``, with +60.3 and +52.6 ps of hold and
++37.4 ps of hold at the new flop's scan input. On the base, the accumulator
+macros' write enables had 372.2 ps of setup slack at SS after extraction on
+run ``r3-closure``.
+
+What has been run
+=================
+
+Neither revision is signed off. The last full run, ``r3-closure``, routed
+the base to GDS and ended SIGNOFF FAIL, with hold open as above and the
+electrical check failing only on a pending row that no longer applied. DRC,
+LVS and the IR drop check passed. The hand-off views were not built from
+its database. They were last built by ``make views`` on runs
+``r1-trial-route`` (the trial netlist, not for hand-off) and
+``r2-freeze-route``, and no Liberty view has been compared with the block's
+own timing. The clip-drop revision has been taken through global routing
+only (run ``eco-clip-trial``). Its detailed route, its views, its chain
+simulation and its sign-off have not been run, so no views of it exist
+yet.
