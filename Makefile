@@ -172,6 +172,7 @@ $(FLOW_DIR)/9_final.odb: $(call stage,9_final.odb,$(FINAL_SOURCE).odb,flow/finis
 # The fakeram and fakeregfile macros have no layout, so their cells stay
 # empty in the stream.
 $(FLOW_DIR)/9_final.gds: $(call stage,9_final.gds,9_final.odb)
+	mkdir -p $(FLOW_DIR)/logs
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -228,6 +229,9 @@ include verify.mk
 
 # Hand-off views and own layout checks
 include views.mk
+
+# Read-back of the views
+include views_check.mk
 
 # Scan chains and their shift simulation
 include scan.mk

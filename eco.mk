@@ -21,7 +21,7 @@ ECO_CHAINS = $(ECO_FLOW_DIR)/scan_chains_eco.txt
 ECO_MAKE_VARIABLES = FLOW_DIR=$(ECO_FLOW_DIR) RTL="$(ECO_RTL)" ECO_BASE_DIR=$(ECO_BASE_DIR) \
   FINAL_STAGE=9_eco SCAN_DB=$(ECO_FLOW_DIR)/9_eco.odb SCAN_CHAINS=$(ECO_CHAINS)
 
-.PHONY: eco-rtl eco-synth eco-place eco-route eco-timing eco-gds views-eco scan-shift-eco xcheck-eco \
+.PHONY: eco-rtl eco-synth eco-place eco-route eco-timing eco-gds views-eco views-check-eco scan-shift-eco xcheck-eco \
   clock-tree-eco vt-share-eco bench-eco early-eco signoff-run-eco
 
 # Patched copy of the frozen RTL
@@ -60,6 +60,9 @@ eco-gds: eco-rtl
 # Hand-off views, as the base's, in $(ECO_FLOW_DIR)/views
 views-eco: eco-rtl
 	$(MAKE) --no-print-directory $(ECO_MAKE_VARIABLES) views
+
+views-check-eco: eco-rtl
+	$(MAKE) --no-print-directory $(ECO_MAKE_VARIABLES) views-check
 
 # Own checks on the ECO's database and RTL
 scan-shift-eco: eco-rtl

@@ -60,12 +60,14 @@ SIGNOFF_PARTS = \
   chakwal_dea.xcheck \
   chakwal_dea.clock-tree \
   chakwal_dea.vt-share \
+  chakwal_dea.views-check \
   chakwal_dea_eco.build \
   chakwal_dea_eco.run \
   chakwal_dea_eco.scan-shift \
   chakwal_dea_eco.xcheck \
   chakwal_dea_eco.clock-tree \
-  chakwal_dea_eco.vt-share
+  chakwal_dea_eco.vt-share \
+  chakwal_dea_eco.views-check
 
 part.chakwal_dea.build = gds views
 part.chakwal_dea.run = signoff-run
@@ -73,6 +75,7 @@ part.chakwal_dea.scan-shift = scan-shift SCAN_DB=$(FLOW_DIR)/9_final.odb
 part.chakwal_dea.xcheck = xcheck
 part.chakwal_dea.clock-tree = clock-tree
 part.chakwal_dea.vt-share = vt-share
+part.chakwal_dea.views-check = views-check
 
 # The clip-drop revision, from the base's routed database (eco.mk)
 part.chakwal_dea_eco.build = eco-gds eco-timing views-eco
@@ -81,6 +84,7 @@ part.chakwal_dea_eco.scan-shift = scan-shift-eco
 part.chakwal_dea_eco.xcheck = xcheck-eco
 part.chakwal_dea_eco.clock-tree = clock-tree-eco
 part.chakwal_dea_eco.vt-share = vt-share-eco
+part.chakwal_dea_eco.views-check = views-check-eco
 
 signoff:
 	rm -rf $(SIGNOFF_RESULTS)
