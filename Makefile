@@ -163,7 +163,11 @@ $(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl $(
 	$(call stamp,8_eco.odb)
 
 # The routed stage that the finishing stage takes, 8_eco or 8_droute
-FINAL_SOURCE ?= 8_eco
+# The route ECO's detailed route jumped from 0 to 1,272,417 markers at 30 %
+# of its first pass and to 45 GB on r5-signoff, with the guides of routed
+# nets kept, as on r3-closure with them set aside. Until its cause is found
+# the finished block is taken from the detailed route.
+FINAL_SOURCE ?= 8_droute
 export FINAL_SOURCE
 $(FLOW_DIR)/9_final.odb: $(call stage,9_final.odb,$(FINAL_SOURCE).odb,flow/finish.tcl constraints/func.sdc $(SETTINGS),FINAL_SOURCE)
 	$(TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/9_final.log 2>&1
