@@ -26,8 +26,12 @@ switch $eco_mode {
     set eco_input 8_eco.odb
     set eco_output {}
   }
+  swap {
+    set eco_input 8_droute.odb
+    set eco_output 8_swap.odb
+  }
   default {
-    error "ECO_MODE must be shift, func, route or check, not $eco_mode"
+    error "ECO_MODE must be shift, func, route, swap or check, not $eco_mode"
   }
 }
 if {[info exists ::env(ECO_INPUT)]} {
@@ -122,6 +126,55 @@ if {$eco_mode eq "check"} {
     open_eco_session $flow_dir/$eco_input $sdc_func $flow_dir/8_eco.spef
     report_eco check_func
   }
+  exit
+}
+
+# Flavour swap
+# A driver whose net breaks the slew limit takes its SLVT twin, which has
+# the same footprint and pins, so no wire moves and the routing stands.
+# This serves while the route session's detailed route cannot finish.
+proc slew_violators {} {
+  global report_dir
+  set file $report_dir/eco_swap_slew.txt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+if {$eco_mode eq "swap"} {
+  set_thread_count 4
+  open_eco_session $flow_dir/$eco_input $sdc_func $flow_dir/8_swap_input.spef
+  set block [ord::get_db_block]
+  report_eco swap_before
+  set swapped {}
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $swapped [$inst getName]] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+      set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+        error "$master on [$inst getName] has no SLVT twin of its size"
+      }
+      replace_cell [$inst getName] ${base}_ASAP7_75t_SL
+      dict set swapped [$inst getName] "$master -> ${base}_ASAP7_75t_SL"
+    }
+  }
+  dict for {name change} $swapped {
+    puts "swapped $name: $change"
+  }
+  puts "drivers swapped: [dict size $swapped]"
+  report_eco swap_after
+  global_connect
+  write_db $flow_dir/$eco_output
   exit
 }
 
