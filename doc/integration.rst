@@ -29,8 +29,6 @@ synthesized netlist each time the floorplan stage runs (Chakwal-DEA
 specification, section RTL freeze and outline), and the clip-drop revision
 keeps the base's.
 
-.. figure-from: r3-closure
-
 .. list-table::
    :header-rows: 1
 
@@ -61,8 +59,6 @@ vertical edges are on M4 and pins on the horizontal edges on M5. Each group
 of ports is spread over its own stretch of edge, on free tracks of its
 layer and in bus order, and the capture pins stand 4 tracks (0.192 um)
 apart. The west edge and the notch's top edge carry no pin.
-
-.. figure-from: r3-closure
 
 .. list-table::
    :header-rows: 1
@@ -130,22 +126,18 @@ with the same width and pitch, and the block connects M8 to M9 wherever they
 cross. The shapes to connect to are the VDD and VSS pins of the LEF
 abstract.
 
-.. figure-from: r3-closure
-
 On the floorplan of run ``r3-closure`` there are 13 straps of each net,
 with VSS to the west in each pair. The five pairs over the notch's columns
 start 1 um above the notch's top edge, and the eight pairs east of it run
 the full height of the core.
 
-.. figure-from: r3-closure
-
 The block's share of the supply budget is a static drop of 3 % per rail
 (21 mV of the typical corner's 0.7 V), counted from the M9 pins down to the
 cell rails. The drop in the SoC's grid that feeds these pins adds to it, so
 the SoC's own share must leave room for the block's full 3 %. On run
-``r3-closure`` sign-off's power figure was 70.7 mW, which is about 101 mA
-per rail, and its static IR check passed within 3 % on both rails. The
-record of that run gives no drop figure. Run ``grid-study`` measured the
+``r5-signoff`` sign-off's power figure was 70.7 mW, which is about 101 mA
+per rail, and its static IR check passed with a worst drop of 0.86 %
+(6.0 mV). Run ``grid-study`` measured the
 present grid at 0.83 % on VDD (5.8 mV) and 0.78 % on VSS (5.5 mV), worst at
 ``u_fft/u_delay64/u_macro``. Both rest on the specification's macro power
 (4 mW a 256x128 macro, 2 mW a two-port macro) and the macros' typical-only
@@ -219,12 +211,10 @@ Each crossing path is bounded by ``set_max_delay -ignore_clock_latency
 There is no clock group and no setup false path between the clocks. The
 SoC's constraints must keep these bounds, which the SDC views carry.
 
-.. figure-from: r3-closure
-
-The clock trees are inside the block. On run ``r3-closure`` at SS, on the
-extracted database, ``core_clk`` reached its sinks after up to 557.3 ps
-(macro clock pins 452 to 546 ps) with 136.0 ps of skew, and ``fabric_clk``
-after up to 130.1 ps with 18.9 ps of skew. The core clock misses the
+The clock trees are inside the block. On run ``r5-signoff`` at SS, on the
+extracted database, ``core_clk`` reached its sinks after 421.5 to 557.1 ps
+(macro clock pins 452.2 to 547.0 ps) with 135.7 ps of skew, and
+``fabric_clk`` after 111.4 to 130.4 ps with 19.0 ps of skew. The core clock misses the
 project's working bounds of 60 ps skew and 400 ps insertion, as
 ``signoff/pending`` lists.
 
@@ -279,17 +269,12 @@ and every port loaded with 5 fF. Minimum delays are 0.
 "Bounded by" is a ``set_max_delay -ignore_clock_latency`` of that many ps
 with the hold check removed, for a port that carries no traffic in the mode.
 
-.. figure-from: r3-closure
-
-On run ``r3-closure`` setup is met in both modes at both corners, with
-+8.1 ps at SS in functional mode and +207.4 ps in shift mode. Hold is not
-met everywhere. Five capture inputs miss by up to 8.3 ps at FF and 7.9 ps
-at SS (``cap_tdata[3]`` to ``u_input/cap_data[3]_reg``), because their
-registers are clocked 49 ps after the mean arrival. In shift mode seven
-paths from ``scan_in`` to the first flop of a chain miss by up to 108.0 ps
-at SS. Until they are closed, the front end must hold each capture input
-for at least 8.3 ps after the clock edge that the budgets count from, and
-the tester must hold each scan input for 108.0 ps after its shift edge.
+On run ``r5-signoff`` setup is met in both modes at every corner, with
++13.2 ps at SS in functional mode and +196.0 ps in shift mode, and every
+port path meets hold. One internal scan link misses hold by 3.3 ps at FF in
+both modes (``u_solver/raw_record_q[207]_reg`` to
+``u_solver/u_reciprocal/error0_q[7]_reg/SI``), and one net is over the slew
+limit, as ``signoff/pending`` lists. Neither constrains the SoC.
 
 Scan and test mode
 ==================
@@ -414,10 +399,17 @@ The port timing of each Liberty view must agree with the block's own timing
 of the same ports at the same corner, as a flat session on the netlist, the
 SPEF and the SDC view gives it: the setup and hold constraint at each input
 against the input port's path to its first register, and the
-clock-to-output of each output against the register-to-port path. We have
-not yet made this comparison on any database, so until it is recorded the
-models are to be checked against the flat netlist before the SoC relies on
-them.
+clock-to-output of each output against the register-to-port path.
+``make views-check`` makes this comparison, with the SDC's derates set
+aside on both sides as ``write_timing_model`` sets them aside, and fails on
+a difference over 5 ps. On run ``r5-signoff`` every input arc equalled the
+flat figure at SS and FF and the clock-to-output arcs came within 0.30 ps.
+Against flat timing with the 5 % derates, the models are up to 32.4 ps
+optimistic at SS, so the SoC should derate the block's arcs as it derates
+its own cells. A model carries only the latest clock-to-output of each
+output, so hold checks at the SoC against these outputs are optimistic by
+the spread between the earliest and latest path (up to about 400 ps on
+``ahb_hrdata`` at SS on the test copy that the check was written on).
 
 ``TIMING_SPEF`` selects the parasitics of the Liberty and SDC views. It
 defaults to the SPEF view. Left empty, it times the block on placement
@@ -479,32 +471,26 @@ clipped block captured, an estimate takes one more block period (about
 clean blocks. If every block clips, the estimate stays BUSY until ABORT,
 and CLIPPED shows why. Both revisions count clipped blocks in CLIPPED.
 
-.. figure-from: r3-closure
-
 The ECO stage puts the new flop on a leaf of the input unit's clock branch
 and at the end of the core chain whose last flop lies nearest. Where that
 last flop hangs on another clock leaf, the shift path gets a hold buffer.
-In run ``eco-clip-trial`` on the database of run ``r3-closure``, the stage
-added 9 cells (seven gates, the flop and the buffer), removed one dead gate,
-moved none and left 21 nets to route. The new flop
-joined the end of chain 13. On global-route estimates it gave +463.9 ps of
-setup at ``u_input/capture_clip_reg/D`` and +367.2 ps at
-``u_sequencer/buffer_accept_q_reg/D``, with +60.3 and +52.6 ps of hold and
-+37.4 ps of hold at the new flop's scan input. On the base, the accumulator
-macros' write enables had 372.2 ps of setup slack at SS after extraction on
-run ``r3-closure``.
+In run ``eco-clip-r5`` on the database of run ``r5-signoff``, the stage
+added 9 cells (seven gates, the flop and the buffer), removed one dead
+gate, moved none and left 21 nets to route. The new flop joined the end of
+chain 13. On global-route estimates it gave +464.4 ps of setup at
+``u_input/capture_clip_reg/D`` and +361.0 ps at
+``u_sequencer/buffer_accept_q_reg/D``, with +60.3 and +50.6 ps of hold and
++37.0 ps of hold at the new flop's scan input. On the base, the accumulator
+macros' write enables had 366.8 ps of setup slack at SS after extraction.
 
 What has been run
 =================
 
-Neither revision is signed off. The last full run, ``r3-closure``, routed
-the base to GDS and ended SIGNOFF FAIL, with hold open as above and the
-electrical check failing only on a pending row that no longer applied. DRC,
-LVS and the IR drop check passed. The hand-off views were not built from
-its database. They were last built by ``make views`` on runs
-``r1-trial-route`` (the trial netlist, not for hand-off) and
-``r2-freeze-route``, and no Liberty view has been compared with the block's
-own timing. The clip-drop revision has been taken through global routing
-only (run ``eco-clip-trial``). Its detailed route, its views, its chain
+Neither revision is signed off. The last full run, ``r5-signoff``, routed
+the base to GDS and the hand-off views and ended SIGNOFF FAIL on one hold
+endpoint and one net over the slew limit, both inside the block. DRC, LVS
+and the IR drop check passed, and ``make views-check`` read every view back
+and passed. The clip-drop revision has been taken through global routing
+only (run ``eco-clip-r5``). Its detailed route, its views, its chain
 simulation and its sign-off have not been run, so no views of it exist
 yet.

@@ -1,15 +1,15 @@
 name,figure,value
 chakwal_dea,bench_estimate_cycles,33753
-chakwal_dea,cell_area_um2,20173.8
+chakwal_dea,cell_area_um2,20336.3
 chakwal_dea,core_area_um2,66069.6
 chakwal_dea,die_area_um2,68309
 chakwal_dea,excepted_endpoints,4400
 chakwal_dea,exceptions,24
-chakwal_dea,hold_slack_ns,-0.107982
+chakwal_dea,hold_slack_ns,-0.003344
 chakwal_dea,max_delays_ns,11.0173
 chakwal_dea,period_ns,1.01725
-chakwal_dea,power_mw,70.7297
-chakwal_dea,setup_slack_ns,0.008115
+chakwal_dea,power_mw,70.7413
+chakwal_dea,setup_slack_ns,0.013238
 chakwal_dea,synth_cells,134249
 chakwal_dea,timed_endpoints,67605
-chakwal_dea,wire_length_um,720934
+chakwal_dea,wire_length_um,723046
