@@ -52,7 +52,12 @@ script provides, and started again. Its second first pass had 319 markers
 at 30 % and 40 %, where the base's route ECO had 1,272,417, and its
 memory stood at 41 GB. Track assignment handled about 1.04 million wires,
 so the router lays out every net with guides again, not only the 21 that
-changed. The run had not ended when this record was written.
+changed. The first pass ended with 1,020 markers and the first repair pass
+with 869 (the base's own detailed route went from 27,838 to 2,751 in its
+first repair pass), at 43 GB. It was stopped in its second repair pass,
+after about 60 minutes, as not converging. The ECO's incremental route
+therefore behaves better than the base route ECO's but is no way yet to
+a routed ECO database.
 
 Not run: everything after the detailed route (timing on extracted
 parasitics, GDS, views, scan shift of the ECO netlist, the ``signoff run``
