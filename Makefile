@@ -154,7 +154,7 @@ $(FLOW_DIR)/8_droute.odb: $(call stage,8_droute.odb,7_groute.odb,flow/droute.tcl
 # Repairs on the routed database, one session for each word of
 # ROUTE_ECO_MODES in turn, named to the script by ECO_MODE
 ROUTE_ECO_MODES ?= shift func route
-$(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl $(TIMING_INPUTS),ROUTE_ECO_MODES)
+$(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl flow/held_route.py $(TIMING_INPUTS),ROUTE_ECO_MODES)
 	$(route_memory)
 	for mode in $(ROUTE_ECO_MODES); do \
 	  ECO_MODE=$$mode ECO_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD_ROUTE) flow/route_eco.tcl \
@@ -162,12 +162,10 @@ $(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl $(
 	done
 	$(call stamp,8_eco.odb)
 
-# The routed stage that the finishing stage takes, 8_eco or 8_droute
-# The route ECO's detailed route jumped from 0 to 1,272,417 markers at 30 %
-# of its first pass and to 45 GB on r5-signoff, with the guides of routed
-# nets kept, as on r3-closure with them set aside. Until its cause is found
-# the finished block is taken from the detailed route.
-FINAL_SOURCE ?= 8_droute
+# The routed stage that the finishing stage takes, 8_eco or 8_droute.
+# The route ECO routes its touched nets with every other net held
+# (flow/held_route.py), so the block is finished from it.
+FINAL_SOURCE ?= 8_eco
 export FINAL_SOURCE
 $(FLOW_DIR)/9_final.odb: $(call stage,9_final.odb,$(FINAL_SOURCE).odb,flow/finish.tcl constraints/func.sdc $(SETTINGS),FINAL_SOURCE)
 	$(TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/9_final.log 2>&1

@@ -133,7 +133,7 @@ $(FLOW_DIR)/8_eco_placed.odb $(ECO_CHAINS) &: \
 
 # The script checks free memory as well, against the same figure.
 $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.v $(FLOW_DIR)/9_eco.spef &: \
-  $(call stage,9_eco.odb,8_eco_placed.odb,flow/eco_clip_route.tcl $(SETTINGS))
+  $(call stage,9_eco.odb,8_eco_placed.odb,flow/eco_clip_route.tcl flow/held_route.py $(SETTINGS))
 	$(route_memory)
 	ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) $(TIME) $(OPENROAD_ROUTE) flow/eco_clip_route.tcl > $(FLOW_DIR)/logs/9_eco.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/9_eco.log; exit 1)

@@ -6,20 +6,20 @@ if {[info exists ::env(ECO_PLACED_DB)]} {
   set placed_db [file normalize $::env(ECO_PLACED_DB)]
 }
 
-# Detailed routing of this block peaked between 28 and 44 GB, however few
-# nets it had to route, so it starts only with that much memory free.
-set route_memory_gb 30
-if {[info exists ::env(ROUTE_MEMORY_GB)]} {
-  set route_memory_gb $::env(ROUTE_MEMORY_GB)
-}
-set channel [open /proc/meminfo]
-regexp {MemAvailable:\s+(\d+) kB} [read $channel] -> available_kb
-close $channel
-if {$available_kb < $route_memory_gb * 1024 * 1024} {
-  error "[expr {$available_kb / 1048576}] GB available, $route_memory_gb GB needed to route"
+# The touched nets are routed in a scratch database in which every other
+# net is held as special wires, so the router sees only them (held_route.py
+# says why). Its result is read back here for the checks, fill and views.
+set routed_db $flow_dir/9_eco_routed.odb
+set ::env(HELD_INPUT) $placed_db
+set ::env(HELD_OUTPUT) $routed_db
+set ::env(HELD_TAG) eco_clip
+file delete -force $routed_db
+if {[catch {exec openroad -python -exit [file join [file dirname [info script]] held_route.py] \
+              >@ stdout 2>@ stderr} message]} {
+  error "held route failed: $message"
 }
 
-read_db $placed_db
+read_db $routed_db
 set block [ord::get_db_block]
 set_routing_layers -signal $route_layer_min-$signal_layer_max -clock M4-$signal_layer_max
 set_thread_count $route_threads
@@ -30,60 +30,15 @@ proc note {line} {
   puts $report $line
 }
 
-# Signal nets without wires are the touched ones.
-proc unrouted_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend nets $net
-  }
-  return $nets
-}
-set unrouted [unrouted_nets]
-note "nets to route: [llength $unrouted]"
-if {$unrouted eq {}} {
-  error "$placed_db has no unrouted net"
-}
-foreach net $unrouted {
-  if {[llength [$net getGuides]] == 0} {
-    error "[$net getName] has neither wires nor guides"
-  }
-}
-
-# Route
-# The router sees the routed nets and leaves them alone in its first three
-# passes, so only the touched nets are routed there. It can stop with
-# DRT-1231 (a pin without access point) on an untouched net beside a new
-# cell. That net then loses its wires, keeps its guides, and the route runs
-# again.
-set attempt 1
-while 1 {
-  set log $report_dir/eco_clip_droute_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $report_dir/eco_clip_drc.rpt -verbose 1} result]
-  utl::teeFileEnd
-  if {!$failed} break
-  set channel [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$pins eq {} || $attempt == 3} {
-    error "detailed route failed: $result"
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    note "DRT-1231 on $pin: net [$net getName] is routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  incr attempt
-}
-
 # Checks
-set markers [drt::detailed_route_num_drvs]
-note "routing violations: $markers, route attempts: $attempt"
+set channel [open $report_dir/held_route_eco_clip.txt]
+set held_report [read $channel]
+close $channel
+if {![regexp {routing violations: (\d+)} $held_report -> markers]} {
+  error "the held route's report gives no violation count"
+}
+note "nets routed: [regexp -inline {nets to route: \d+} $held_report]"
+note "routing violations: $markers"
 if {$markers > 0} {
   error "$markers routing violations after the ECO route"
 }
@@ -112,3 +67,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/9_eco.spef
 close $report
+file delete $routed_db

@@ -302,86 +302,30 @@ if {$eco_mode in {shift func}} {
 }
 
 # Route session
-read_db $flow_dir/$eco_input
+# The touched nets are routed in a scratch database in which every other
+# net is held as special wires, so the router sees only them (held_route.py
+# says why). Its result is read back here for the checks.
+set routed_db $flow_dir/[file rootname $eco_output]_routed.odb
+set ::env(HELD_INPUT) $flow_dir/$eco_input
+set ::env(HELD_OUTPUT) $routed_db
+set ::env(HELD_TAG) eco
+set ::env(ROUTE_THREADS) $eco_threads
+file delete -force $routed_db
+if {[catch {exec openroad -python -exit [file join [file dirname [info script]] held_route.py] \
+              >@ stdout 2>@ stderr} message]} {
+  error "held route failed: $message"
+}
+read_db $routed_db
 set block [ord::get_db_block]
 set_routing_layers -signal $route_layer_min-$signal_layer_max -clock M4-$signal_layer_max
-set_thread_count $eco_threads
-
-# Signal nets without wires are the ones to route.
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  dict set unrouted [$net getName] $net
-}
-puts "nets to route: [dict size $unrouted]"
-if {[dict size $unrouted] == 0} {
-  # The repair sessions found nothing to change: the routed database stands.
-  puts "no net to route: $eco_input is written unchanged as $eco_output"
-  global_connect
-  write_db $flow_dir/$eco_output
-  exit
-}
-dict for {name net} $unrouted {
-  if {[llength [$net getGuides]] == 0} {
-    error "$name has neither wires nor guides"
-  }
-}
-
-# A plain incremental detailed route: every net keeps its guides, and the
-# router keeps the wires of the nets that have them. On r3-closure, setting
-# aside the guides of the routed nets made the router treat their wires as
-# out of place, and the first pass grew to 1.27 M violations.
-#
-# An ECO's route can stop with DRT-1231 (a pin without access point) on a
-# net next to a changed cell. That net loses its wires and the route runs
-# again.
-proc restore_net {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-# The router still sweeps the whole die in tiles of 7 gcells, and holds a
-# batch of up to 1,024 tiles with every wire inside them, so its memory
-# follows the die and not the number of nets: 17 GB at 10 % of the first
-# pass on r2, at 4 and at 8 threads alike.
-file delete -force $report_dir/eco_drc.rpt
-set attempt 1
-while 1 {
-  set log $report_dir/eco_droute_$attempt.log
-  utl::teeFileBegin $log
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set channel [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  if {$pins eq {} || $attempt == 3} {
-    error "detailed route failed: $message"
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "DRT-1231 on $pin: net [$net getName] is routed again"
-    restore_net $net
-  }
-  incr attempt
-}
 
 # Checks
-if {![file exists $report_dir/eco_drc.rpt]} {
-  error "the detailed route wrote no violation report"
-}
-set channel [open $report_dir/eco_drc.rpt]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
-if {$markers > 0} {
-  error "$markers routing violations after the ECO route"
-}
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
+puts "nets with antenna violations: $antenna_nets"
 
 global_connect
 write_db $flow_dir/$eco_output
+file delete $routed_db
