@@ -34,10 +34,13 @@ proc note {line} {
 set channel [open $report_dir/held_route_eco_clip.txt]
 set held_report [read $channel]
 close $channel
-if {![regexp {routing violations: (\d+)} $held_report -> markers]} {
+# The report holds one section for each attempt; the last one counts.
+set counts [regexp -all -inline {routing violations: (\d+)} $held_report]
+if {$counts eq {}} {
   error "the held route's report gives no violation count"
 }
-note "nets routed: [regexp -inline {nets to route: \d+} $held_report]"
+set markers [lindex $counts end]
+note "held route: [lindex [regexp -all -inline {nets to route: \d+} $held_report] end]"
 note "routing violations: $markers"
 if {$markers > 0} {
   error "$markers routing violations after the ECO route"

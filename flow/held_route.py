@@ -16,6 +16,7 @@
 # the router's violation report reports/held_route_TAG_drc.rpt.
 import os
 import re
+import subprocess
 import sys
 import time
 
@@ -27,6 +28,10 @@ here = os.path.dirname(os.path.abspath(__file__))
 source = os.environ["HELD_INPUT"]
 target = os.environ["HELD_OUTPUT"]
 tag = os.environ.get("HELD_TAG", "eco")
+# Attempt number, and the router's pass limit in each attempt
+attempt = int(os.environ.get("HELD_ATTEMPT", "1"))
+max_attempts = 3
+end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
 tech = Tech()
 design = Design(tech)
@@ -35,7 +40,7 @@ tcl(f"source {here}/settings.tcl")
 report_dir = tcl("set report_dir")
 work_dir = os.path.join(tcl("set flow_dir"), f"held_route_{tag}")
 os.makedirs(work_dir, exist_ok=True)
-report = open(os.path.join(report_dir, f"held_route_{tag}.txt"), "w")
+report = open(os.path.join(report_dir, f"held_route_{tag}.txt"), "w" if attempt == 1 else "a")
 
 
 def note(line):
@@ -65,7 +70,7 @@ real_db = odb.dbDatabase.create()
 odb.read_db(real_db, source)
 real_block = real_db.getChip().getBlock()
 touched = sorted(n.getName() for n in real_block.getNets() if to_route(n))
-note(f"input: {source}")
+note(f"attempt {attempt}, input: {source}")
 note(f"nets to route: {len(touched)}")
 if not touched:
     note("no net to route: the database is written unchanged")
@@ -241,15 +246,50 @@ drc = os.path.join(report_dir, f"held_route_{tag}_drc.rpt")
 if os.path.exists(drc):
     os.remove(drc)
 try:
-    tcl(f"detailed_route -output_drc {drc} -verbose 1")
+    tcl(f"detailed_route -output_drc {drc} -droute_end_iter {end_iteration} -verbose 1")
 except Exception as error:
     fail(f"detailed route failed: {error}")
 if not os.path.exists(drc):
     fail("the detailed route wrote no violation report")
 with open(drc) as channel:
-    markers = len(re.findall(r"violation type", channel.read()))
+    drc_text = channel.read()
+markers = len(re.findall(r"violation type", drc_text))
 note(f"routing violations: {markers}")
 note(f"routed after {time.time() - started:.0f} s")
+
+# A held wire that the router cannot get round (over a new cell's pin, say)
+# is released: it loses its wire in the ECO database, and the route starts
+# again with it among the nets to route.
+if markers > 0:
+    def find(name):
+        """The report escapes hierarchy and bus characters"""
+        for candidate in (name, name.replace("\\/", "/"), name.replace("\\", "")):
+            net = real_block.findNet(candidate)
+            if net is not None:
+                return net
+        return None
+
+    named = {}
+    for line in re.findall(r"srcs:(.*)", drc_text):
+        for name in re.findall(r"net:(\S+)", line):
+            net = find(name)
+            if net is None:
+                fail(f"net {name} of the violation report is not in the database")
+            named[net.getName()] = net
+    release = sorted(name for name, net in named.items()
+                     if name not in touched and net.getWire() is not None
+                     and net.getSigType() not in POWER)
+    note(f"held nets in the violations: {len(release)} {' '.join(release[:20])}")
+    if release and attempt < max_attempts:
+        for name in release:
+            odb.dbWire.destroy(named[name].getWire())
+        retry = os.path.join(work_dir, f"retry_{attempt}.odb")
+        odb.write_db(real_db, retry)
+        note(f"released {len(release)} held nets; attempt {attempt + 1} starts from {retry}")
+        report.close()
+        environment = dict(os.environ, HELD_INPUT=retry, HELD_ATTEMPT=str(attempt + 1))
+        sys.exit(subprocess.call(["openroad", "-python", "-exit", os.path.abspath(__file__)],
+                                 env=environment))
 odb.write_db(db, os.path.join(work_dir, "scratch_routed.odb"))
 unrouted = [n for n in touched if block.findNet(n).getWire() is None]
 if unrouted:
