@@ -524,11 +524,32 @@ the scan inputs. The functional session repairs slew first, then setup by
 sizing and Vt swaps only, then hold with at most 0.2 % new buffers. Every
 routed cell is locked around legalisation, so new cells go into free sites
 and nothing else moves, and only the nets of new or changed cells lose
-their wires. The route session then routes those nets with the guides of
-every other net set aside. That route session has not yet finished on
-this block. On ``r3-closure`` it had 1.27 M violations and 45 GB at 40 % of
-its first pass and was stopped, so the finished block is still taken from
-the detailed route. ``flow/finish.tcl`` places LVT and SLVT filler
+their wires. The route session then routes those nets with
+``flow/held_route.py``, which the clip-drop revision's route stage uses as
+well.
+
+A plain incremental ``detailed_route`` lays out every net that has guides
+again, and with the routed nets' guides set aside it takes their wires as
+out of place: on ``r3-closure`` and ``r5-signoff`` its first pass grew to
+1.27 M violations and 45 GB, and on ``eco-clip-r5`` it swept the whole
+block for 20 minutes a pass at 43 GB and stood at 869 violations after its
+first repair pass. ``flow/held_route.py`` therefore reads the ECO
+database's DEF into a scratch database and turns the wire of every routed
+signal net into special wires, shape by shape (segments with their end
+extensions and wrong-way widths, the router's patches, vias at their
+points), which the global and detailed routers take as fixed. It routes
+the nets without wire there, at most 15 passes, and copies their wires into
+the ECO database, checking that each copy decodes as the routed wire did.
+Where the router is left with violations against a held wire, for example
+over a new cell's pin, that net loses its wire and the route starts again
+with it, up to three attempts. The held shapes stand in for the wires
+only as obstacles: sign-off's DRC on the GDS judges the result.
+
+Measured on the placed ECO of ``eco-clip-r5`` (21 nets to route), the held
+route took 358 s with a peak of 9.4 GB at 8 threads and 600 s with 8.4 GB
+at 4 threads, both with 0 violations after five passes.
+
+``flow/finish.tcl`` places LVT and SLVT filler
 and decap, writes the final database, the DEF and the netlist and reports
 timing on OpenRCX parasitics, with the block-accept path to the
 accumulator's write enables in a report of its own. The GDS is merged in

@@ -16,7 +16,6 @@
 # the router's violation report reports/held_route_TAG_drc.rpt.
 import os
 import re
-import subprocess
 import sys
 import time
 
@@ -287,9 +286,14 @@ if markers > 0:
         odb.write_db(real_db, retry)
         note(f"released {len(release)} held nets; attempt {attempt + 1} starts from {retry}")
         report.close()
+        sys.stdout.flush()
+        sys.stderr.flush()
+        # The next attempt takes this process's place, so that two scratch
+        # databases never stand in memory at once: on r6 a child attempt
+        # beside its parent (25 GB each) woke the out-of-memory killer.
         environment = dict(os.environ, HELD_INPUT=retry, HELD_ATTEMPT=str(attempt + 1))
-        sys.exit(subprocess.call(["openroad", "-python", "-exit", os.path.abspath(__file__)],
-                                 env=environment))
+        os.execvpe("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)],
+                   environment)
 odb.write_db(db, os.path.join(work_dir, "scratch_routed.odb"))
 unrouted = [n for n in touched if block.findNet(n).getWire() is None]
 if unrouted:
