@@ -334,11 +334,52 @@ def decode(wire, index_data=True):
             fail(f"{wire.getNet().getName()}: coloured wire, not handled")
 
 
+def split_extensions(ops):
+    """A point with its own extension after a point inside a path starts a
+    new path at that point. odb draws each segment with its own end
+    extensions, while a DEF reader (KLayout's) draws the path as one and
+    takes the extension at its end only: on r6, 18 such segment ends of the
+    router's (for example ( 200640 * ) ( 200637 * 0 ) on M2) were in the
+    database and not in the GDS. Split so, the path draws as odb does."""
+    result = []
+    layer = None
+    wire_type = None
+    previous = None  # kind of the op before, within the path
+    location = None
+    splits = 0
+    for op in ops:
+        kind = op[0]
+        if kind == "PATH":
+            layer, wire_type = op[1], op[2]
+            previous = "PATH"
+        elif kind == "JUNCTION":
+            fail("junctions are not handled by the extension split")
+        elif kind in ("VIA", "TECH_VIA"):
+            via = block.findVia(op[1]) if kind == "VIA" else db.getTech().findVia(op[1])
+            bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+            layer = top if layer == bottom else bottom
+            previous = kind
+        elif kind == "POINT_EXT" and previous == "POINT_INNER":
+            result.append(("PATH", layer, wire_type))
+            result.append(("POINT", location[0], location[1], None))
+            splits += 1
+        if kind in ("POINT", "POINT_EXT"):
+            inner = previous not in ("PATH", None)
+            previous = "POINT_INNER" if kind == "POINT" and inner else kind
+            location = (op[1], op[2])
+        elif kind == "RECT":
+            previous = "RECT"
+        result.append(op)
+    return result, splits
+
+
 # Copy the routed wires into the ECO database
 real_tech = real_db.getTech()
 new_vias = 0
+split_count = 0
 for name in touched:
-    ops = decode(block.findNet(name).getWire())
+    ops, splits = split_extensions(decode(block.findNet(name).getWire()))
+    split_count += splits
     net = real_block.findNet(name)
     wire = odb.dbWire.create(net)
     enc = odb.dbWireEncoder()
@@ -351,7 +392,9 @@ for name in touched:
         elif kind == "JUNCTION":
             enc.newPath(junctions[op[1]], op[2])
         elif kind == "POINT":
-            junctions[op[3]] = enc.addPoint(op[1], op[2])
+            point = enc.addPoint(op[1], op[2])
+            if op[3] is not None:
+                junctions[op[3]] = point
         elif kind == "POINT_EXT":
             junctions[op[4]] = enc.addPoint(op[1], op[2], op[3])
         elif kind == "TECH_VIA":
@@ -370,12 +413,13 @@ for name in touched:
         elif kind == "RECT":
             enc.addRect(*op[1:])
     enc.end()
-    # The copy must decode as the routed wire did, junction numbers aside
+    # The copy must decode as the routed wire did after the split,
+    # junction numbers aside
     copied = decode(wire)
     strip = lambda ops: [o[:-1] if o[0] in ("POINT", "POINT_EXT", "VIA", "TECH_VIA") else o for o in ops]
     if strip(copied) != strip(ops):
         fail(f"{name}: the copied wire differs from the routed one")
-note(f"wires copied: {len(touched)}, block vias added: {new_vias}")
+note(f"wires copied: {len(touched)}, block vias added: {new_vias}, paths split at an extension: {split_count}")
 odb.write_db(real_db, target)
 note(f"written: {target} after {time.time() - started:.0f} s")
 if markers > 0:
