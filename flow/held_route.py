@@ -337,10 +337,10 @@ def decode(wire, index_data=True):
 def split_extensions(ops):
     """A point with its own extension after a point inside a path starts a
     new path at that point. odb draws each segment with its own end
-    extensions, while a DEF reader (KLayout's) draws the path as one and
-    takes the extension at its end only: on r6, 18 such segment ends of the
-    router's (for example ( 200640 * ) ( 200637 * 0 ) on M2) were in the
-    database and not in the GDS. Split so, the path draws as odb does."""
+    extensions, while KLayout's DEF reader draws a path as one and takes
+    an extension at its ends only, so ( 200640 * ) ( 200637 * 0 ) inside
+    one path loses the first segment's end in the GDS (flow/extract.tcl).
+    Split so, the path draws alike in both."""
     result = []
     layer = None
     wire_type = None

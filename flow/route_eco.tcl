@@ -1,5 +1,6 @@
 # Small repairs on the routed database, with every routed cell held in place
 source [file join [file dirname [info script]] settings.tcl]
+set flow_scripts [file dirname [file normalize [info script]]]
 
 # ECO_MODE names the session: shift, func, route or check. The two repair
 # sessions leave the touched nets with new guides and no wires, so that one
@@ -54,17 +55,21 @@ if {[info exists ::env(ECO_THREADS)]} {
 # would drop out of both the mean and the hold checks. Read so, the scan
 # inputs' hold slack on r2 came within 0.2 ps of sign-off's.
 proc open_eco_session {database sdc spef {case_analysis 1}} {
-  global platform clock_wire_layer route_layer_min signal_layer_max dont_use slvt_lef
+  global platform clock_wire_layer route_layer_min signal_layer_max dont_use slvt_lef flow_scripts
+  # One set of RC rules serves both corners. The extraction runs in a
+  # session of its own, so that this session's database keeps the router's
+  # wires as they are (flow/extract.tcl says why).
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -no_init -threads 4 -exit $flow_scripts/extract.tcl \
+                >@ stdout 2>@ stderr} message]} {
+    error "extraction failed: $message"
+  }
   read_db $database
   if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
     read_lef $slvt_lef
   }
   read_corners
-
-  # One set of RC rules serves both corners.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
@@ -311,7 +316,7 @@ set ::env(HELD_OUTPUT) $routed_db
 set ::env(HELD_TAG) eco
 set ::env(ROUTE_THREADS) $eco_threads
 file delete -force $routed_db
-if {[catch {exec openroad -python -exit [file join [file dirname [info script]] held_route.py] \
+if {[catch {exec openroad -python -exit $flow_scripts/held_route.py \
               >@ stdout 2>@ stderr} message]} {
   error "held route failed: $message"
 }
