@@ -135,7 +135,7 @@ The block's share of the supply budget is a static drop of 3 % per rail
 (21 mV of the typical corner's 0.7 V), counted from the M9 pins down to the
 cell rails. The drop in the SoC's grid that feeds these pins adds to it, so
 the SoC's own share must leave room for the block's full 3 %. On run
-``r5-signoff`` sign-off's power figure was 70.7 mW, which is about 101 mA
+``r6-release`` sign-off's power figure was 70.7 mW, which is about 101 mA
 per rail, and its static IR check passed with a worst drop of 0.86 %
 (6.0 mV). Run ``grid-study`` measured the
 present grid at 0.83 % on VDD (5.8 mV) and 0.78 % on VSS (5.5 mV), worst at
@@ -211,8 +211,8 @@ Each crossing path is bounded by ``set_max_delay -ignore_clock_latency
 There is no clock group and no setup false path between the clocks. The
 SoC's constraints must keep these bounds, which the SDC views carry.
 
-The clock trees are inside the block. On run ``r5-signoff`` at SS, on the
-extracted database, ``core_clk`` reached its sinks after 421.5 to 557.1 ps
+The clock trees are inside the block. On run ``r6-release`` at SS, on the
+extracted database, ``core_clk`` reached its sinks after 421.4 to 557.2 ps
 (macro clock pins 452.2 to 547.0 ps) with 135.7 ps of skew, and
 ``fabric_clk`` after 111.4 to 130.4 ps with 19.0 ps of skew. The core clock misses the
 project's working bounds of 60 ps skew and 400 ps insertion, as
@@ -269,12 +269,10 @@ and every port loaded with 5 fF. Minimum delays are 0.
 "Bounded by" is a ``set_max_delay -ignore_clock_latency`` of that many ps
 with the hold check removed, for a port that carries no traffic in the mode.
 
-On run ``r5-signoff`` setup is met in both modes at every corner, with
-+13.2 ps at SS in functional mode and +196.0 ps in shift mode, and every
-port path meets hold. One internal scan link misses hold by 3.3 ps at FF in
-both modes (``u_solver/raw_record_q[207]_reg`` to
-``u_solver/u_reciprocal/error0_q[7]_reg/SI``), and one net is over the slew
-limit, as ``signoff/pending`` lists. Neither constrains the SoC.
+On run ``r6-release`` setup is met in both modes at every corner, with
++13.2 ps at SS in functional mode and +196.8 ps in shift mode, hold is met
+everywhere (+7.9 ps at FF), and no pin is over the slew limit, in both
+revisions.
 
 Scan and test mode
 ==================
@@ -402,10 +400,10 @@ against the input port's path to its first register, and the
 clock-to-output of each output against the register-to-port path.
 ``make views-check`` makes this comparison, with the SDC's derates set
 aside on both sides as ``write_timing_model`` sets them aside, and fails on
-a difference over 5 ps. On run ``r5-signoff`` every input arc equalled the
-flat figure at SS and FF and the clock-to-output arcs came within 0.30 ps.
-Against flat timing with the 5 % derates, the models are up to 32.4 ps
-optimistic at SS, so the SoC should derate the block's arcs as it derates
+a difference over 5 ps. On run ``r6-release`` every input arc of the base's views equalled the
+flat figure at SS and FF and the clock-to-output arcs came within 0.38 ps.
+Against flat timing with the 5 % derates, the models are up to 50.0 ps
+optimistic at SS (``scan_out[13]``; 34.3 ps on the data ports), so the SoC should derate the block's arcs as it derates
 its own cells. A model carries only the latest clock-to-output of each
 output, so hold checks at the SoC against these outputs are optimistic by
 the spread between the earliest and latest path (up to about 400 ps on
@@ -474,23 +472,22 @@ and CLIPPED shows why. Both revisions count clipped blocks in CLIPPED.
 The ECO stage puts the new flop on a leaf of the input unit's clock branch
 and at the end of the core chain whose last flop lies nearest. Where that
 last flop hangs on another clock leaf, the shift path gets a hold buffer.
-In run ``eco-clip-r5`` on the database of run ``r5-signoff``, the stage
-added 9 cells (seven gates, the flop and the buffer), removed one dead
-gate, moved none and left 21 nets to route. The new flop joined the end of
-chain 13. On global-route estimates it gave +464.4 ps of setup at
-``u_input/capture_clip_reg/D`` and +361.0 ps at
-``u_sequencer/buffer_accept_q_reg/D``, with +60.3 and +50.6 ps of hold and
-+37.0 ps of hold at the new flop's scan input. On the base, the accumulator
-macros' write enables had 366.8 ps of setup slack at SS after extraction.
+In run ``r6-release`` on that run's finished base, the stage added 9
+cells (seven gates, the flop and the buffer), removed one dead gate, moved
+none and routed 21 nets. The new flop joined the end of chain 13. After
+extraction the revision's worst setup and hold equal the base's in both
+modes (+13.2 ps setup at SS, +7.9 ps hold at FF), and the accumulator
+macros' write enables keep 366.7 ps of setup slack at SS on the base.
 
 What has been run
 =================
 
-Neither revision is signed off. The last full run, ``r5-signoff``, routed
-the base to GDS and the hand-off views and ended SIGNOFF FAIL on one hold
-endpoint and one net over the slew limit, both inside the block. DRC, LVS
-and the IR drop check passed, and ``make views-check`` read every view back
-and passed. The clip-drop revision has been taken through global routing
-only (run ``eco-clip-r5``). Its detailed route, its views, its chain
-simulation and its sign-off have not been run, so no views of it exist
-yet.
+Neither revision is signed off. Run ``r6-release`` routed both to GDS and
+the hand-off views and ended SIGNOFF FAIL on both. Timing, slew, IR drop,
+power and equivalence pass in both, and ``make views-check`` read every
+view of the base back and passed. The route ECO's detailed route left
+corner-spacing markers against its held wires (``routing`` and ``drc``),
+and in the clip-drop revision two shorts (``lvs``), as ``signoff/pending``
+lists. These are layout errors inside the block: the views' ports, pins,
+timing and outline do not depend on them, but the GDS of either revision
+is not yet fit to hand off.

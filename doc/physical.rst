@@ -545,9 +545,40 @@ over a new cell's pin, that net loses its wire and the route starts again
 with it, up to three attempts. The held shapes stand in for the wires
 only as obstacles: sign-off's DRC on the GDS judges the result.
 
+The repair sessions take their parasitics from ``flow/extract.tcl``, in a
+session of its own. OpenRCX orders the wires of the database it extracts,
+which joins a router's short end segment with its own extension, such as
+``( 200640 * )`` on one path and ``( 200637 * 0 )`` on the next, to the path
+before it. odb draws the joined path with the first segment's end
+extension and KLayout's DEF reader without it, so a database written after
+its extraction streamed a GDS that lacked those wire ends: 18 of them in
+the first GDS of run ``r6-release``, found by sign-off's ``gds/wires``
+item. ``flow/held_route.py`` splits such a path in the wires it copies, for
+the same reason.
+
 Measured on the placed ECO of ``eco-clip-r5`` (21 nets to route), the held
 route took 358 s with a peak of 9.4 GB at 8 threads and 600 s with 8.4 GB
-at 4 threads, both with 0 violations after five passes.
+at 4 threads, both with 0 violations after five passes. On the base's 684
+nets in run ``r6-release`` its first attempt stood at 10 shorts on M2
+against 10 held nets, which the second attempt routed with the rest to 0
+violations (1,243 s and 968 s at 8 threads, a peak of about 26 GB).
+
+The router does not judge corner spacing against the held wires: it
+reported 0 violations, and sign-off's check of the routed block, the
+router's own ``check_drc`` on every net as a regular net, found 139
+corner-spacing markers on run ``r6-release`` (62 on M2, 77 on M3), each
+between a net of the held route and a neighbour, and the deck found 62
+(M2.S.6 and M3.S.6) in the windows it ran on. The next step, not yet run,
+is to run that same ``check_drc`` on the ECO database after each attempt,
+over the touched nets' area, and to release the held nets that it names as
+the router's violations are released now.
+
+The router does not judge one fixed shape against another either: in the
+clip-drop revision of run ``r6-release`` two held wires crossed the new
+cells, one through the new flop ``u_input/capture_clip_reg`` and one on M2
+beside it, and sign-off's LVS found the two shorts. Held nets whose wires
+cross a new or changed cell should be released before the route; this is
+not yet done.
 
 ``flow/finish.tcl`` places LVT and SLVT filler
 and decap, writes the final database, the DEF and the netlist and reports

@@ -12,3 +12,4 @@ ci-0550931,global route estimate (make ci with the M7 grid),-41.9,-439,5.2,0,not
 r2-freeze-route,routed and signed off (sign-off figures),1.9,0.0,-93.9 (shift; -3.9 func FF),0,0 judged markers,20069,0.509
 r3-closure,routed and signed off (sign-off figures; finished from the detailed route),8.1,0.0,-108.0 (shift; -8.3 func FF),0,0 judged markers,20174,0.536
 r5-signoff,routed and signed off (sign-off figures; finished from the detailed route),13.2,0.0,-3.3 (func and shift FF; 38 slew pins),0,0 judged markers,20336,0.540
+r6-release,routed and signed off (sign-off figures; finished from the route ECO),13.2,0.0,7.9 (func and shift FF),0,139 router and 62 deck markers (corner spacing),20367,0.541
