@@ -10,12 +10,31 @@
 # nets (signal nets with two or more pins and no wire) are routed there, and
 # their wires are copied into the ECO database, which is written out.
 #
+# The router does not judge everything against held wires: on r6-release
+# its held route reported no violation, while its own check on the written
+# database found 139 corner-spacing markers between the routed nets and
+# held neighbours (LEF58 corner spacing on M2 and M3), and on the clip-drop
+# ECO held wires ran through a new flop's metal. So each route is followed
+# by the router's own check (drt::check_drc) on the ECO database, in strips
+# over the area of the nets just routed. A net of this stage named in a
+# marker loses its wire, and the marker's box becomes an obstruction in the
+# next attempt's scratch database, so that the router keeps its spacing
+# from the held wire there; a held net whose wire meets a cell of this
+# stage loses its wire too. The route runs again for the released nets
+# alone, in a scratch database cut down to their area, until the check is
+# clean or the attempts run out. (Releasing the held neighbours as well was
+# tried on r6-release's database: 219 nets rerouted gave 122 markers
+# against 151, so the blind spot only moved.)
+#
 # Environment: HELD_INPUT (database with the touched nets unrouted),
 # HELD_OUTPUT (database to write), HELD_TAG (name of the reports), and the
-# flow's FLOW_HOME and FLOW_DIR. Reports: reports/held_route_TAG.txt and
-# the router's violation report reports/held_route_TAG_drc.rpt.
+# flow's FLOW_HOME and FLOW_DIR. Reports: reports/held_route_TAG.txt, the
+# router's violation report reports/held_route_TAG_drc.rpt and the check's
+# reports reports/held_route_TAG_check*.rpt.
 import os
 import re
+import shutil
+import subprocess
 import sys
 import time
 
@@ -27,9 +46,11 @@ here = os.path.dirname(os.path.abspath(__file__))
 source = os.environ["HELD_INPUT"]
 target = os.environ["HELD_OUTPUT"]
 tag = os.environ.get("HELD_TAG", "eco")
-# Attempt number, and the router's pass limit in each attempt
+# Attempt number, phase (route, or check of the routed database), and the
+# router's pass limit in each attempt
 attempt = int(os.environ.get("HELD_ATTEMPT", "1"))
-max_attempts = 3
+phase = os.environ.get("HELD_PHASE", "route")
+max_attempts = 6
 end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
 tech = Tech()
@@ -39,7 +60,9 @@ tcl(f"source {here}/settings.tcl")
 report_dir = tcl("set report_dir")
 work_dir = os.path.join(tcl("set flow_dir"), f"held_route_{tag}")
 os.makedirs(work_dir, exist_ok=True)
-report = open(os.path.join(report_dir, f"held_route_{tag}.txt"), "w" if attempt == 1 else "a")
+first = attempt == 1 and phase == "route"
+report = open(os.path.join(report_dir, f"held_route_{tag}.txt"), "w" if first else "a")
+threads = os.environ.get("ROUTE_THREADS") or tcl("set route_threads")
 
 
 def note(line):
@@ -64,6 +87,193 @@ def to_route(net):
     return len(net.getITerms()) + len(net.getBTerms()) >= 2
 
 
+def restart(next_phase, next_attempt, next_input):
+    """The next phase takes this process's place, so that two databases
+    never stand in memory at once: on r6 a child attempt beside its parent
+    (25 GB each) woke the out-of-memory killer."""
+    report.close()
+    sys.stdout.flush()
+    sys.stderr.flush()
+    environment = dict(os.environ, HELD_INPUT=next_input, HELD_ATTEMPT=str(next_attempt),
+                       HELD_PHASE=next_phase)
+    os.execvpe("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)],
+               environment)
+
+
+def find(block, kind, name):
+    """The router's reports escape hierarchy and bus characters"""
+    look = block.findNet if kind == "net" else block.findInst
+    for candidate in (name, name.replace("\\/", "/"), name.replace("\\", "")):
+        found = look(candidate)
+        if found is not None:
+            return found
+    fail(f"{kind} {name} of a violation report is not in the database")
+
+
+def nets_file(number):
+    return os.path.join(work_dir, f"attempt_{number}_nets.txt")
+
+
+def wire_box(wire):
+    """Bounding box of a wire's points"""
+    xs, ys = [], []
+    dec = D()
+    dec.begin(wire)
+    while True:
+        op = dec.next()
+        if op == D.END_DECODE:
+            break
+        if op == D.POINT:
+            x, y = dec.getPoint()
+        elif op == D.POINT_EXT:
+            x, y, _ = dec.getPoint_ext()
+        else:
+            continue
+        xs.append(x)
+        ys.append(y)
+    return (min(xs), min(ys), max(xs), max(ys)) if xs else None
+
+
+MARKER = re.compile(r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
+                    r"\(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+
+
+def check_phase():
+    """The router's own check on the ECO database around the nets routed in
+    this attempt; the nets named in markers that involve this stage's nets
+    or cells are released for another attempt."""
+    tcl(f"read_db {source}")
+    block = design.getBlock()
+    routed_now = open(nets_file(attempt)).read().split()
+    routed_all = set()
+    for number in range(1, attempt + 1):
+        routed_all.update(open(nets_file(number)).read().split())
+    cells = set()
+    for name in routed_all:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"routed net {name} is not in the database")
+        cells.update(iterm.getInst().getName() for iterm in net.getITerms())
+
+    # Area: the routed nets' wires and a micrometre round them
+    unit = block.getDbUnitsPerMicron()
+    boxes = []
+    for name in routed_now:
+        wire = block.findNet(name).getWire()
+        if wire is None:
+            fail(f"routed net {name} has no wire in {source}")
+        box = wire_box(wire)
+        if box is None:
+            fail(f"routed net {name} has a wire without points")
+        boxes.append(box)
+    die = block.getDieArea()
+    x1 = max(die.xMin(), min(b[0] for b in boxes) - unit)
+    y1 = max(die.yMin(), min(b[1] for b in boxes) - unit)
+    x2 = min(die.xMax(), max(b[2] for b in boxes) + unit)
+    y2 = min(die.yMax(), max(b[3] for b in boxes) + unit)
+    # Strips of at most 10,000 um2, overlapping by a micrometre: a quarter
+    # of the block (17,500 um2) took 43 s and 16.6 GB at 8 threads on
+    # r6-release's routed database.
+    height = max(4 * unit, int(10000 * unit * unit / max(x2 - x1, 1)))
+    strips = []
+    bottom = y1
+    while True:
+        top = min(y2, bottom + height)
+        strips.append((bottom, top))
+        if top >= y2:
+            break
+        bottom = top - unit
+    note(f"check of attempt {attempt}: {len(routed_now)} nets, area "
+         f"({x1 / unit:.3f} {y1 / unit:.3f}) - ({x2 / unit:.3f} {y2 / unit:.3f}) um in {len(strips)} strips")
+    combined = os.path.join(report_dir, f"held_route_{tag}_check{attempt}.rpt")
+    markers = {}
+    with open(combined, "w") as out:
+        for number, (bottom, top) in enumerate(strips):
+            # Each strip in a session of its own: strips checked one after
+            # another in one session held their memory (45 GB for four).
+            strip_report = os.path.join(work_dir, f"check_{attempt}_{number}.rpt")
+            script = os.path.join(work_dir, f"check_{attempt}_{number}.tcl")
+            if os.path.exists(strip_report):
+                os.remove(strip_report)
+            with open(script, "w") as channel:
+                channel.write(
+                    f"read_db {source}\n"
+                    "foreach net [[ord::get_db_block] getNets] {\n"
+                    "  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }\n"
+                    "}\n"
+                    f"set_thread_count {threads}\n"
+                    f"drt::check_drc -box {{{x1} {bottom} {x2} {top}}} -output_file {strip_report}\n")
+            with open(os.path.join(work_dir, f"check_{attempt}_{number}.log"), "w") as log:
+                status = subprocess.call(["openroad", "-exit", "-no_init", script], stdout=log,
+                                         stderr=subprocess.STDOUT)
+            if status != 0:
+                fail(f"the check of strip {number} ended with status {status}")
+            if not os.path.exists(strip_report):
+                fail(f"the check of strip {number} wrote no report")
+            text = open(strip_report).read()
+            out.write(text)
+            found = MARKER.findall(text)
+            if len(found) != text.count("violation type:"):
+                fail(f"{strip_report}: {text.count('violation type:')} markers, {len(found)} parsed")
+            for kind, sources, *rest in found:
+                markers[(kind, sources.strip(), *rest)] = None
+    # A marker between this stage's net and a held wire or a cell releases
+    # this stage's net, and the marker's box becomes a keep-out for the
+    # next attempt; a marker between a held wire and this stage's cell
+    # (a held wire through a new cell) releases the held net.
+    involved = []
+    release = {}
+    keepouts = []
+    for kind, sources, *where in markers:
+        nets = [find(block, "net", n) for n in re.findall(r"net:(\S+)", sources)]
+        insts = [find(block, "inst", n) for n in re.findall(r"inst:(\S+)", sources)]
+        signal = [n for n in nets if n.getSigType() not in POWER and not n.isSpecial()]
+        own = [n for n in signal if n.getName() in routed_all]
+        if not (own or any(i.getName() in cells for i in insts)):
+            continue
+        involved.append((kind, where))
+        for net in own or signal:
+            if net.getWire() is not None:
+                release[net.getName()] = net
+        if own and (insts or len(own) < len(nets)):
+            k1, k2, k3, k4 = (round(float(v) * unit) for v in where[:4])
+            keepouts.append(f"{where[4]} {k1} {k2} {k3} {k4}\n")
+    others = len(markers) - len(involved)
+    kinds = {}
+    for kind, where in involved:
+        key = f"{kind}/{where[-1]}"
+        kinds[key] = kinds.get(key, 0) + 1
+    note(f"check markers: {len(markers)}, of which {len(involved)} involve this stage's nets or cells "
+         f"({', '.join(f'{k} {v}' for k, v in sorted(kinds.items())) or 'none'}); "
+         f"{others} lie between other nets and cells and are not this stage's")
+    note(f"routing violations: {len(involved)} (router's check on the ECO database)")
+    note(f"checked after {time.time() - started:.0f} s")
+    if not involved:
+        shutil.copyfile(source, target)
+        note(f"written: {target}")
+        sys.exit(0)
+    names = sorted(release)
+    note(f"nets in the markers: {len(names)} {' '.join(names[:20])}")
+    if names and attempt < max_attempts:
+        for name in names:
+            odb.dbWire.destroy(release[name].getWire())
+        with open(os.path.join(work_dir, "keepouts.txt"), "a" if attempt > 1 else "w") as channel:
+            channel.writelines(keepouts)
+        note(f"keep-outs added: {len(keepouts)}")
+        retry = os.path.join(work_dir, f"released_{attempt}.odb")
+        odb.write_db(block.getDataBase(), retry)
+        note(f"released {len(names)} nets; attempt {attempt + 1} starts from {retry}")
+        restart("route", attempt + 1, retry)
+    shutil.copyfile(source, target)
+    note(f"written: {target}")
+    fail(f"{len(involved)} markers of the router's check remain after attempt {attempt}")
+
+
+if phase == "check":
+    check_phase()
+elif phase != "route":
+    fail(f"unknown phase {phase}")
+
 # The ECO database and its DEF
 real_db = odb.dbDatabase.create()
 odb.read_db(real_db, source)
@@ -71,6 +281,8 @@ real_block = real_db.getChip().getBlock()
 touched = sorted(n.getName() for n in real_block.getNets() if to_route(n))
 note(f"attempt {attempt}, input: {source}")
 note(f"nets to route: {len(touched)}")
+with open(nets_file(attempt), "w") as channel:
+    channel.write("".join(name + "\n" for name in touched))
 if not touched:
     note("no net to route: the database is written unchanged")
     odb.write_db(real_db, target)
@@ -231,6 +443,69 @@ for net in block.getNets():
     held_shapes += hold(net)
     held += 1
 note(f"nets held as special wires: {held}, shapes: {held_shapes}")
+
+
+def routing_layers():
+    return [layer for layer in db.getTech().getLayers() if layer.getType() == "ROUTING"]
+
+
+# A later attempt routes a few nets: the scratch database is cut down to
+# their area, so that pin access and the router's passes don't sweep the
+# whole block (on r6-release a second attempt of 219 nets took 914 s, of
+# which 211 s were pin access of all 100,250 pin groups). Cells outside the
+# area go, and obstructions on every routing layer keep the routers inside
+# it. Only the scratch database is cut; the wires copied back lie inside.
+unit = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+boxes = []
+for name in touched:
+    net = block.findNet(name)
+    for iterm in net.getITerms():
+        box = iterm.getInst().getBBox()
+        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            box = bpin.getBBox()
+            boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+margin = 10 * unit
+crop = (max(die.xMin(), min(b[0] for b in boxes) - margin),
+        max(die.yMin(), min(b[1] for b in boxes) - margin),
+        min(die.xMax(), max(b[2] for b in boxes) + margin),
+        min(die.yMax(), max(b[3] for b in boxes) + margin))
+share = (crop[2] - crop[0]) * (crop[3] - crop[1]) / (die.dx() * die.dy())
+if share < 0.6:
+    removed = 0
+    for inst in list(block.getInsts()):
+        box = inst.getBBox()
+        if box.xMax() <= crop[0] or box.xMin() >= crop[2] or box.yMax() <= crop[1] or box.yMin() >= crop[3]:
+            odb.dbInst.destroy(inst)
+            removed += 1
+    ring = [(die.xMin(), die.yMin(), crop[0], die.yMax()), (crop[2], die.yMin(), die.xMax(), die.yMax()),
+            (crop[0], die.yMin(), crop[2], crop[1]), (crop[0], crop[3], crop[2], die.yMax())]
+    for layer in routing_layers():
+        for x1, y1, x2, y2 in ring:
+            if x2 > x1 and y2 > y1:
+                odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+    note(f"area of the nets to route: ({crop[0] / unit:.3f} {crop[1] / unit:.3f}) - "
+         f"({crop[2] / unit:.3f} {crop[3] / unit:.3f}) um, {share:.1%} of the block; "
+         f"{removed} cells outside it left out of the scratch database")
+else:
+    note(f"area of the nets to route: {share:.1%} of the block, the scratch database is not cut")
+
+# Keep-outs at the corner-spacing markers of earlier checks against wires
+# that stay held: the router does not judge corner spacing against held
+# wires, so a small obstruction over each marker keeps the rerouted net at
+# its spacing from that spot.
+keepouts = 0
+keepout_file = os.path.join(work_dir, "keepouts.txt")
+if attempt > 1 and os.path.exists(keepout_file):
+    layers = {layer.getName(): layer for layer in routing_layers()}
+    for line in open(keepout_file):
+        name, *coords = line.split()
+        x1, y1, x2, y2 = (int(c) for c in coords)
+        odb.dbObstruction.create(block, layers[name], x1 - 2, y1 - 2, x2 + 2, y2 + 2)
+        keepouts += 1
+    note(f"keep-outs at earlier markers: {keepouts}")
 note(f"scratch database ready after {time.time() - started:.0f} s")
 
 # Global and detailed route of the touched nets, with the flow's settings
@@ -238,7 +513,6 @@ tcl(f"set_routing_layers -signal {tcl('set route_layer_min')}-{tcl('set signal_l
     f" -clock M4-{tcl('set signal_layer_max')}")
 tcl("foreach {layer adjustment} $layer_adjustments "
     "{set_global_routing_layer_adjustment $layer $adjustment}")
-threads = os.environ.get("ROUTE_THREADS") or tcl("set route_threads")
 tcl(f"set_thread_count {threads}")
 tcl("global_route -allow_congestion -verbose")
 drc = os.path.join(report_dir, f"held_route_{tag}_drc.rpt")
@@ -260,20 +534,10 @@ note(f"routed after {time.time() - started:.0f} s")
 # is released: it loses its wire in the ECO database, and the route starts
 # again with it among the nets to route.
 if markers > 0:
-    def find(name):
-        """The report escapes hierarchy and bus characters"""
-        for candidate in (name, name.replace("\\/", "/"), name.replace("\\", "")):
-            net = real_block.findNet(candidate)
-            if net is not None:
-                return net
-        return None
-
     named = {}
     for line in re.findall(r"srcs:(.*)", drc_text):
         for name in re.findall(r"net:(\S+)", line):
-            net = find(name)
-            if net is None:
-                fail(f"net {name} of the violation report is not in the database")
+            net = find(real_block, "net", name)
             named[net.getName()] = net
     release = sorted(name for name, net in named.items()
                      if name not in touched and net.getWire() is not None
@@ -285,15 +549,7 @@ if markers > 0:
         retry = os.path.join(work_dir, f"retry_{attempt}.odb")
         odb.write_db(real_db, retry)
         note(f"released {len(release)} held nets; attempt {attempt + 1} starts from {retry}")
-        report.close()
-        sys.stdout.flush()
-        sys.stderr.flush()
-        # The next attempt takes this process's place, so that two scratch
-        # databases never stand in memory at once: on r6 a child attempt
-        # beside its parent (25 GB each) woke the out-of-memory killer.
-        environment = dict(os.environ, HELD_INPUT=retry, HELD_ATTEMPT=str(attempt + 1))
-        os.execvpe("openroad", ["openroad", "-python", "-exit", os.path.abspath(__file__)],
-                   environment)
+        restart("route", attempt + 1, retry)
 odb.write_db(db, os.path.join(work_dir, "scratch_routed.odb"))
 unrouted = [n for n in touched if block.findNet(n).getWire() is None]
 if unrouted:
@@ -420,7 +676,11 @@ for name in touched:
     if strip(copied) != strip(ops):
         fail(f"{name}: the copied wire differs from the routed one")
 note(f"wires copied: {len(touched)}, block vias added: {new_vias}, paths split at an extension: {split_count}")
-odb.write_db(real_db, target)
-note(f"written: {target} after {time.time() - started:.0f} s")
 if markers > 0:
+    odb.write_db(real_db, target)
+    note(f"written: {target} after {time.time() - started:.0f} s")
     fail(f"{markers} routing violations after the held route")
+candidate = os.path.join(work_dir, f"attempt_{attempt}.odb")
+odb.write_db(real_db, candidate)
+note(f"written: {candidate} after {time.time() - started:.0f} s")
+restart("check", attempt, candidate)
