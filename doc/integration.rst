@@ -490,4 +490,6 @@ corner-spacing markers against its held wires (``routing`` and ``drc``),
 and in the clip-drop revision two shorts (``lvs``), as ``signoff/pending``
 lists. These are layout errors inside the block: the views' ports, pins,
 timing and outline do not depend on them, but the GDS of either revision
-is not yet fit to hand off.
+is not yet fit to hand off. The held route now checks its own work and
+reroutes what the check names (trial run ``r7-held-check`` on r6-release's
+databases, by hand); no build or sign-off run has used it yet.

@@ -542,7 +542,7 @@ the nets without wire there, at most 15 passes, and copies their wires into
 the ECO database, checking that each copy decodes as the routed wire did.
 Where the router is left with violations against a held wire, for example
 over a new cell's pin, that net loses its wire and the route starts again
-with it, up to three attempts. The held shapes stand in for the wires
+with it, up to six attempts in all. The held shapes stand in for the wires
 only as obstacles: sign-off's DRC on the GDS judges the result.
 
 The repair sessions take their parasitics from ``flow/extract.tcl``, in a
@@ -564,21 +564,94 @@ against 10 held nets, which the second attempt routed with the rest to 0
 violations (1,243 s and 968 s at 8 threads, a peak of about 26 GB).
 
 The router does not judge corner spacing against the held wires: it
-reported 0 violations, and sign-off's check of the routed block, the
-router's own ``check_drc`` on every net as a regular net, found 139
+reported 0 violations, and sign-off's check of the routed block found 139
 corner-spacing markers on run ``r6-release`` (62 on M2, 77 on M3), each
 between a net of the held route and a neighbour, and the deck found 62
-(M2.S.6 and M3.S.6) in the windows it ran on. The next step, not yet run,
-is to run that same ``check_drc`` on the ECO database after each attempt,
-over the touched nets' area, and to release the held nets that it names as
-the router's violations are released now.
+(M2.S.6 and M3.S.6) in the windows it ran on. A check of the router's own
+``drt::check_drc`` on a window of 11 by 11 um of that database (run
+``r7-held-check``) found the markers there, and none in the same window of
+the held route's scratch database, where the neighbour is a special net,
+with the same shapes. Nor does it judge one fixed shape against another:
+in the clip-drop revision of run ``r6-release`` two held wires crossed the
+new cells, one through the new flop ``u_input/capture_clip_reg``, and
+sign-off's LVS found two shorts.
 
-The router does not judge one fixed shape against another either: in the
-clip-drop revision of run ``r6-release`` two held wires crossed the new
-cells, one through the new flop ``u_input/capture_clip_reg`` and one on M2
-beside it, and sign-off's LVS found the two shorts. Held nets whose wires
-cross a new or changed cell should be released before the route; this is
-not yet done.
+``flow/held_route.py`` therefore follows each route with
+``drt::check_drc`` on the ECO database itself, over the area of the nets
+just routed, in strips of at most 10,000 um2, each in an OpenROAD session
+of its own. Markers that involve neither a net nor a cell
+of the stage are not the stage's, and are counted apart. For the others:
+
+- a net of the stage named in a marker loses its wire, and the marker's box
+  becomes an obstruction in the next attempt's scratch database, so that
+  the router keeps its spacing from the held wire at that spot;
+- a held net in a short, or whose wire meets a cell of the stage, loses
+  its wire;
+- the next attempt routes the released nets alone, in a scratch database
+  cut down to their pins' area (plus 10 um, with obstructions on every
+  routing layer round it) when that area is under 60 % of the block;
+- at most ten attempts; markers left after the last fail the stage.
+
+Releasing the held neighbour as well was tried first, on r6-release's
+routed database: 219 nets rerouted gave 122 markers against 151, so the
+blind spot only moved. Figures of run ``r7-held-check``, on the databases
+of run ``r6-release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Attempt
+     - Nets routed
+     - Router's violations
+     - Check's markers of the stage
+     - Time
+   * - base route ECO
+     - 1 (r6-release)
+     - 694
+     - 0
+     - 151 (139 corner spacing, 12 end-of-line and spacing on M2)
+     - check 373 s (6 strips)
+   * - base route ECO
+     - 2
+     - 89 (keep-outs: 139)
+     - not reached: killed by the kernel at 41 GB, beside the
+       clip-drop test's check (25 GB)
+     -
+     -
+   * - clip-drop ECO
+     - 1
+     - 21
+     - 0
+     - 19 (15 corner spacing on M3, 4 shorts on M2: the held nets net3932,
+       net3933 and net702 against the new cells)
+     - route 381 s at 4 threads (area cut to 49 % of the block), check 364 s
+   * - clip-drop ECO
+     - 2 to 7
+     - 13, 7, 8, 3, 4, 4
+     - 0, 1, 0, 3, 0, 0
+     - 6, not checked, 3, not checked, 3, 1
+     - 82 to 307 s a route, 27 to 493 s a check
+   * - clip-drop ECO
+     - 8
+     - 2
+     - 0
+     - 0
+     - route 90 s (area cut to 3 % of the block)
+
+A short of a held net (``_018199_``) against a rerouted one (``net702``)
+came back in three attempts while only the stage's net was released, so a
+short now releases every net in it; and the sixth attempt still left 3
+markers, so the limit is ten. Each check after the first covers only the
+area of the nets just routed; a last check over every net of the stage is
+not made.
+
+The checks' markers of the stage on the first attempts equal sign-off's
+routing markers of run ``r6-release`` (139 corner spacing on the base,
+15 more and 4 M2 shorts on the clip-drop revision). The base's second
+attempt has not been run to its end: the scratch route peaked above the
+26 GB of r6-release's attempts, and the next run must give it the machine
+alone.
 
 ``flow/finish.tcl`` places LVT and SLVT filler
 and decap, writes the final database, the DEF and the netlist and reports

@@ -19,8 +19,8 @@
 # over the area of the nets just routed. A net of this stage named in a
 # marker loses its wire, and the marker's box becomes an obstruction in the
 # next attempt's scratch database, so that the router keeps its spacing
-# from the held wire there; a held net whose wire meets a cell of this
-# stage loses its wire too. The route runs again for the released nets
+# from the held wire there; a held net in a short, or whose wire meets a
+# cell of this stage, loses its wire too. The route runs again for the released nets
 # alone, in a scratch database cut down to their area, until the check is
 # clean or the attempts run out. (Releasing the held neighbours as well was
 # tried on r6-release's database: 219 nets rerouted gave 122 markers
@@ -50,7 +50,7 @@ tag = os.environ.get("HELD_TAG", "eco")
 # router's pass limit in each attempt
 attempt = int(os.environ.get("HELD_ATTEMPT", "1"))
 phase = os.environ.get("HELD_PHASE", "route")
-max_attempts = 6
+max_attempts = 10
 end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
 tech = Tech()
@@ -220,7 +220,7 @@ def check_phase():
     # A marker between this stage's net and a held wire or a cell releases
     # this stage's net, and the marker's box becomes a keep-out for the
     # next attempt; a marker between a held wire and this stage's cell
-    # (a held wire through a new cell) releases the held net.
+    # (a held wire through a new cell), and a short, release the held net.
     involved = []
     release = {}
     keepouts = []
@@ -232,7 +232,10 @@ def check_phase():
         if not (own or any(i.getName() in cells for i in insts)):
             continue
         involved.append((kind, where))
-        for net in own or signal:
+        # A short releases every signal net in it: on r6-release's clip-drop
+        # database the same M2 short of a held net (_018199_) against a
+        # rerouted one (net702) came back in three attempts.
+        for net in signal if (kind == "Short" or not own) else own:
             if net.getWire() is not None:
                 release[net.getName()] = net
         if own and (insts or len(own) < len(nets)):

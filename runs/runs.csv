@@ -13,3 +13,4 @@ r2-freeze-route,routed and signed off (sign-off figures),1.9,0.0,-93.9 (shift; -
 r3-closure,routed and signed off (sign-off figures; finished from the detailed route),8.1,0.0,-108.0 (shift; -8.3 func FF),0,0 judged markers,20174,0.536
 r5-signoff,routed and signed off (sign-off figures; finished from the detailed route),13.2,0.0,-3.3 (func and shift FF; 38 slew pins),0,0 judged markers,20336,0.540
 r6-release,routed and signed off (sign-off figures; finished from the route ECO),13.2,0.0,7.9 (func and shift FF),0,139 router and 62 deck markers (corner spacing),20367,0.541
+r7-held-check,held-route check trial on r6-release's route ECO databases (no stage rebuilt; router check markers only),not timed,not timed,not timed,not run,stage markers: base 151 (first check); clip-drop 19 then 6,not measured,not measured
