@@ -155,92 +155,112 @@ def check_phase():
             fail(f"routed net {name} is not in the database")
         cells.update(iterm.getInst().getName() for iterm in net.getITerms())
 
-    # Area: the routed nets' wires and a micrometre round them
     unit = block.getDbUnitsPerMicron()
-    boxes = []
-    for name in routed_now:
-        wire = block.findNet(name).getWire()
-        if wire is None:
-            fail(f"routed net {name} has no wire in {source}")
-        box = wire_box(wire)
-        if box is None:
-            fail(f"routed net {name} has a wire without points")
-        boxes.append(box)
-    die = block.getDieArea()
-    x1 = max(die.xMin(), min(b[0] for b in boxes) - unit)
-    y1 = max(die.yMin(), min(b[1] for b in boxes) - unit)
-    x2 = min(die.xMax(), max(b[2] for b in boxes) + unit)
-    y2 = min(die.yMax(), max(b[3] for b in boxes) + unit)
-    # Strips of at most 10,000 um2, overlapping by a micrometre: a quarter
-    # of the block (17,500 um2) took 43 s and 16.6 GB at 8 threads on
-    # r6-release's routed database.
-    height = max(4 * unit, int(10000 * unit * unit / max(x2 - x1, 1)))
-    strips = []
-    bottom = y1
-    while True:
-        top = min(y2, bottom + height)
-        strips.append((bottom, top))
-        if top >= y2:
-            break
-        bottom = top - unit
-    note(f"check of attempt {attempt}: {len(routed_now)} nets, area "
-         f"({x1 / unit:.3f} {y1 / unit:.3f}) - ({x2 / unit:.3f} {y2 / unit:.3f}) um in {len(strips)} strips")
-    combined = os.path.join(report_dir, f"held_route_{tag}_check{attempt}.rpt")
-    markers = {}
-    with open(combined, "w") as out:
-        for number, (bottom, top) in enumerate(strips):
-            # Each strip in a session of its own: strips checked one after
-            # another in one session held their memory (45 GB for four).
-            strip_report = os.path.join(work_dir, f"check_{attempt}_{number}.rpt")
-            script = os.path.join(work_dir, f"check_{attempt}_{number}.tcl")
-            if os.path.exists(strip_report):
-                os.remove(strip_report)
-            with open(script, "w") as channel:
-                channel.write(
-                    f"read_db {source}\n"
-                    "foreach net [[ord::get_db_block] getNets] {\n"
-                    "  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }\n"
-                    "}\n"
-                    f"set_thread_count {threads}\n"
-                    f"drt::check_drc -box {{{x1} {bottom} {x2} {top}}} -output_file {strip_report}\n")
-            with open(os.path.join(work_dir, f"check_{attempt}_{number}.log"), "w") as log:
-                status = subprocess.call(["openroad", "-exit", "-no_init", script], stdout=log,
-                                         stderr=subprocess.STDOUT)
-            if status != 0:
-                fail(f"the check of strip {number} ended with status {status}")
-            if not os.path.exists(strip_report):
-                fail(f"the check of strip {number} wrote no report")
-            text = open(strip_report).read()
-            out.write(text)
-            found = MARKER.findall(text)
-            if len(found) != text.count("violation type:"):
-                fail(f"{strip_report}: {text.count('violation type:')} markers, {len(found)} parsed")
-            for kind, sources, *rest in found:
-                markers[(kind, sources.strip(), *rest)] = None
-    # A marker between this stage's net and a held wire or a cell releases
-    # this stage's net, and the marker's box becomes a keep-out for the
-    # next attempt; a marker between a held wire and this stage's cell
-    # (a held wire through a new cell), and a short, release the held net.
-    involved = []
-    release = {}
-    keepouts = []
-    for kind, sources, *where in markers:
-        nets = [find(block, "net", n) for n in re.findall(r"net:(\S+)", sources)]
-        insts = [find(block, "inst", n) for n in re.findall(r"inst:(\S+)", sources)]
-        signal = [n for n in nets if n.getSigType() not in POWER and not n.isSpecial()]
-        own = [n for n in signal if n.getName() in routed_all]
-        if not (own or any(i.getName() in cells for i in insts)):
-            continue
-        involved.append((kind, where))
-        # A short releases every signal net in it: on r6-release's clip-drop
-        # database the same M2 short of a held net (_018199_) against a
-        # rerouted one (net702) came back in three attempts.
-        for net in signal if (kind == "Short" or not own) else own:
-            if net.getWire() is not None:
-                release[net.getName()] = net
-        if own and (insts or len(own) < len(nets)):
-            k1, k2, k3, k4 = (round(float(v) * unit) for v in where[:4])
-            keepouts.append(f"{where[4]} {k1} {k2} {k3} {k4}\n")
+
+    def run_check(names, label):
+        """drt::check_drc over the named nets' wires and a micrometre round
+        them, in strips; the markers found"""
+        boxes = []
+        for name in names:
+            wire = block.findNet(name).getWire()
+            if wire is None:
+                fail(f"routed net {name} has no wire in {source}")
+            box = wire_box(wire)
+            if box is None:
+                fail(f"routed net {name} has a wire without points")
+            boxes.append(box)
+        die = block.getDieArea()
+        x1 = max(die.xMin(), min(b[0] for b in boxes) - unit)
+        y1 = max(die.yMin(), min(b[1] for b in boxes) - unit)
+        x2 = min(die.xMax(), max(b[2] for b in boxes) + unit)
+        y2 = min(die.yMax(), max(b[3] for b in boxes) + unit)
+        # Strips of at most 10,000 um2, overlapping by a micrometre: a
+        # quarter of the block (17,500 um2) took 43 s and 16.6 GB at 8
+        # threads on r6-release's routed database.
+        height = max(4 * unit, int(10000 * unit * unit / max(x2 - x1, 1)))
+        strips = []
+        bottom = y1
+        while True:
+            top = min(y2, bottom + height)
+            strips.append((bottom, top))
+            if top >= y2:
+                break
+            bottom = top - unit
+        note(f"{label}: {len(names)} nets, area "
+             f"({x1 / unit:.3f} {y1 / unit:.3f}) - ({x2 / unit:.3f} {y2 / unit:.3f}) um in {len(strips)} strips")
+        combined = os.path.join(report_dir, f"held_route_{tag}_{label.replace(' ', '_')}.rpt")
+        markers = {}
+        with open(combined, "w") as out:
+            for number, (bottom, top) in enumerate(strips):
+                # Each strip in a session of its own: strips checked one
+                # after another in one session held their memory (45 GB for
+                # four).
+                stem = os.path.join(work_dir, f"{label.replace(' ', '_')}_{number}")
+                strip_report = stem + ".rpt"
+                script = stem + ".tcl"
+                if os.path.exists(strip_report):
+                    os.remove(strip_report)
+                with open(script, "w") as channel:
+                    channel.write(
+                        f"read_db {source}\n"
+                        "foreach net [[ord::get_db_block] getNets] {\n"
+                        "  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }\n"
+                        "}\n"
+                        f"set_thread_count {threads}\n"
+                        f"drt::check_drc -box {{{x1} {bottom} {x2} {top}}} -output_file {strip_report}\n")
+                with open(stem + ".log", "w") as log:
+                    status = subprocess.call(["openroad", "-exit", "-no_init", script], stdout=log,
+                                             stderr=subprocess.STDOUT)
+                if status != 0:
+                    fail(f"{label}: strip {number} ended with status {status}")
+                if not os.path.exists(strip_report):
+                    fail(f"{label}: strip {number} wrote no report")
+                text = open(strip_report).read()
+                out.write(text)
+                found = MARKER.findall(text)
+                if len(found) != text.count("violation type:"):
+                    fail(f"{strip_report}: {text.count('violation type:')} markers, {len(found)} parsed")
+                for kind, sources, *rest in found:
+                    markers[(kind, sources.strip(), *rest)] = None
+        return markers
+
+    def judge(markers):
+        """The markers that involve this stage's nets or cells, the nets to
+        release, and the keep-outs for the next attempt. A marker between
+        this stage's net and a held wire or a cell releases this stage's
+        net, and the marker's box becomes a keep-out; a marker between a
+        held wire and this stage's cell (a held wire through a new cell),
+        and a short, release the held net."""
+        involved = []
+        release = {}
+        keepouts = []
+        for kind, sources, *where in markers:
+            nets = [find(block, "net", n) for n in re.findall(r"net:(\S+)", sources)]
+            insts = [find(block, "inst", n) for n in re.findall(r"inst:(\S+)", sources)]
+            signal = [n for n in nets if n.getSigType() not in POWER and not n.isSpecial()]
+            own = [n for n in signal if n.getName() in routed_all]
+            if not (own or any(i.getName() in cells for i in insts)):
+                continue
+            involved.append((kind, where))
+            # A short releases every signal net in it: on r6-release's
+            # clip-drop database the same M2 short of a held net (_018199_)
+            # against a rerouted one (net702) came back in three attempts.
+            for net in signal if (kind == "Short" or not own) else own:
+                if net.getWire() is not None:
+                    release[net.getName()] = net
+            if own and (insts or len(own) < len(nets)):
+                k1, k2, k3, k4 = (round(float(v) * unit) for v in where[:4])
+                keepouts.append(f"{where[4]} {k1} {k2} {k3} {k4}\n")
+        return involved, release, keepouts
+
+    markers = run_check(routed_now, f"check{attempt}")
+    involved, release, keepouts = judge(markers)
+    if not involved and attempt > 1:
+        # Each attempt's check covers the nets it routed; before the stage
+        # is called clean, one check covers every net this stage routed.
+        note(f"check of attempt {attempt} clean: the check over every net of the stage follows")
+        markers = run_check(sorted(routed_all), f"check{attempt} all")
+        involved, release, keepouts = judge(markers)
     others = len(markers) - len(involved)
     kinds = {}
     for kind, where in involved:
