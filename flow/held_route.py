@@ -249,8 +249,11 @@ def check_phase():
                 if net.getWire() is not None:
                     release[net.getName()] = net
             if own and (insts or len(own) < len(nets)):
+                # The keep-out names its marker's held nets, which a route
+                # that cannot keep clear of it releases (route phase)
                 k1, k2, k3, k4 = (round(float(v) * unit) for v in where[:4])
-                keepouts.append(f"{where[4]} {k1} {k2} {k3} {k4}\n")
+                held_names = [n.getName() for n in signal if n.getName() not in routed_all]
+                keepouts.append(" ".join([where[4], str(k1), str(k2), str(k3), str(k4)] + held_names) + "\n")
         return involved, release, keepouts
 
     markers = run_check(routed_now, f"check{attempt}")
@@ -475,43 +478,76 @@ def routing_layers():
 # A later attempt routes a few nets: the scratch database is cut down to
 # their area, so that pin access and the router's passes don't sweep the
 # whole block (on r6-release a second attempt of 219 nets took 914 s, of
-# which 211 s were pin access of all 100,250 pin groups). Cells outside the
-# area go, and obstructions on every routing layer keep the routers inside
-# it. Only the scratch database is cut; the wires copied back lie inside.
+# which 211 s were pin access of all 100,250 pin groups). The area is the
+# union of each net's own box (its pins and 10 um round them), not one box
+# round all of them: on the base's route ECO 89 released nets spread over
+# 90.6 % of the block in one box, and their attempt took 1,416 s uncut.
+# Cells outside the area go, and obstructions on every routing layer keep
+# the routers inside it. Only the scratch database is cut; the wires
+# copied back lie inside.
 unit = block.getDbUnitsPerMicron()
 die = block.getDieArea()
-boxes = []
+margin = 10 * unit
+regions = []
 for name in touched:
     net = block.findNet(name)
-    for iterm in net.getITerms():
-        box = iterm.getInst().getBBox()
-        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    for bterm in net.getBTerms():
-        for bpin in bterm.getBPins():
-            box = bpin.getBBox()
-            boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-margin = 10 * unit
-crop = (max(die.xMin(), min(b[0] for b in boxes) - margin),
-        max(die.yMin(), min(b[1] for b in boxes) - margin),
-        min(die.xMax(), max(b[2] for b in boxes) + margin),
-        min(die.yMax(), max(b[3] for b in boxes) + margin))
-share = (crop[2] - crop[0]) * (crop[3] - crop[1]) / (die.dx() * die.dy())
+    boxes = [iterm.getInst().getBBox() for iterm in net.getITerms()]
+    boxes += [bpin.getBBox() for bterm in net.getBTerms() for bpin in bterm.getBPins()]
+    regions.append((max(die.xMin(), min(b.xMin() for b in boxes) - margin),
+                    max(die.yMin(), min(b.yMin() for b in boxes) - margin),
+                    min(die.xMax(), max(b.xMax() for b in boxes) + margin),
+                    min(die.yMax(), max(b.yMax() for b in boxes) + margin)))
+# The union on the grid of the regions' edges
+xs = sorted({die.xMin(), die.xMax()} | {r[0] for r in regions} | {r[2] for r in regions})
+ys = sorted({die.yMin(), die.yMax()} | {r[1] for r in regions} | {r[3] for r in regions})
+column = {x: i for i, x in enumerate(xs)}
+row = {y: j for j, y in enumerate(ys)}
+inside = [[False] * (len(xs) - 1) for _ in range(len(ys) - 1)]
+for x1, y1, x2, y2 in regions:
+    for j in range(row[y1], row[y2]):
+        for i in range(column[x1], column[x2]):
+            inside[j][i] = True
+kept_area = sum((xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+                for j in range(len(ys) - 1) for i in range(len(xs) - 1) if inside[j][i])
+share = kept_area / (die.dx() * die.dy())
 if share < 0.6:
     removed = 0
     for inst in list(block.getInsts()):
         box = inst.getBBox()
-        if box.xMax() <= crop[0] or box.xMin() >= crop[2] or box.yMax() <= crop[1] or box.yMin() >= crop[3]:
+        if not any(box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2
+                   for x1, y1, x2, y2 in regions):
             odb.dbInst.destroy(inst)
             removed += 1
-    ring = [(die.xMin(), die.yMin(), crop[0], die.yMax()), (crop[2], die.yMin(), die.xMax(), die.yMax()),
-            (crop[0], die.yMin(), crop[2], crop[1]), (crop[0], crop[3], crop[2], die.yMax())]
+    # The outside as rectangles: runs of outside grid cells in each row of
+    # the grid, a run joined with the same run in the row below it
+    outside = []
+    open_runs = {}
+    for j in range(len(ys) - 1):
+        runs = []
+        i = 0
+        while i < len(xs) - 1:
+            if inside[j][i]:
+                i += 1
+                continue
+            k = i
+            while k < len(xs) - 1 and not inside[j][k]:
+                k += 1
+            runs.append((xs[i], xs[k]))
+            i = k
+        next_runs = {}
+        for run in runs:
+            next_runs[run] = open_runs.pop(run, ys[j])
+        for (x1, x2), y1 in open_runs.items():
+            outside.append((x1, y1, x2, ys[j]))
+        open_runs = next_runs
+    for (x1, x2), y1 in open_runs.items():
+        outside.append((x1, y1, x2, ys[-1]))
     for layer in routing_layers():
-        for x1, y1, x2, y2 in ring:
-            if x2 > x1 and y2 > y1:
-                odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
-    note(f"area of the nets to route: ({crop[0] / unit:.3f} {crop[1] / unit:.3f}) - "
-         f"({crop[2] / unit:.3f} {crop[3] / unit:.3f}) um, {share:.1%} of the block; "
-         f"{removed} cells outside it left out of the scratch database")
+        for x1, y1, x2, y2 in outside:
+            odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+    note(f"area of the nets to route: {len(regions)} regions, {share:.1%} of the block; "
+         f"{removed} cells outside it left out of the scratch database, "
+         f"{len(outside)} obstructions on each routing layer outside it")
 else:
     note(f"area of the nets to route: {share:.1%} of the block, the scratch database is not cut")
 
@@ -519,16 +555,16 @@ else:
 # that stay held: the router does not judge corner spacing against held
 # wires, so a small obstruction over each marker keeps the rerouted net at
 # its spacing from that spot.
-keepouts = 0
+keepout_lines = []
 keepout_file = os.path.join(work_dir, "keepouts.txt")
 if attempt > 1 and os.path.exists(keepout_file):
     layers = {layer.getName(): layer for layer in routing_layers()}
-    for line in open(keepout_file):
+    keepout_lines = open(keepout_file).readlines()
+    for line in keepout_lines:
         name, *coords = line.split()
-        x1, y1, x2, y2 = (int(c) for c in coords)
+        x1, y1, x2, y2 = (int(c) for c in coords[:4])
         odb.dbObstruction.create(block, layers[name], x1 - 2, y1 - 2, x2 + 2, y2 + 2)
-        keepouts += 1
-    note(f"keep-outs at earlier markers: {keepouts}")
+    note(f"keep-outs at earlier markers: {len(keepout_lines)}")
 note(f"scratch database ready after {time.time() - started:.0f} s")
 
 # Global and detailed route of the touched nets, with the flow's settings
@@ -562,13 +598,35 @@ if markers > 0:
         for name in re.findall(r"net:(\S+)", line):
             net = find(real_block, "net", name)
             named[net.getName()] = net
+    # A keep-out that a routed net cannot keep clear of (a pin's access
+    # through it, say: on the base's route ECO of commit de26d1f, 12
+    # violations against keep-outs and no held net in them failed the
+    # stage) is dropped, and the held nets of its marker are released, so
+    # that the router lays both nets out and judges their spacing itself.
+    dropped = set()
+    for kind, sources, *where in MARKER.findall(drc_text):
+        if "obstruction" not in sources:
+            continue
+        v1, v2, v3, v4 = (round(float(v) * unit) for v in where[:4])
+        for number, line in enumerate(keepout_lines):
+            name, *fields = line.split()
+            k1, k2, k3, k4 = (int(c) for c in fields[:4])
+            if name == where[4] and k1 - 2 <= v3 and v1 <= k3 + 2 and k2 - 2 <= v4 and v2 <= k4 + 2:
+                dropped.add(number)
+                for held_name in fields[4:]:
+                    net = find(real_block, "net", held_name)
+                    named[net.getName()] = net
     release = sorted(name for name, net in named.items()
                      if name not in touched and net.getWire() is not None
                      and net.getSigType() not in POWER)
     note(f"held nets in the violations: {len(release)} {' '.join(release[:20])}")
-    if release and attempt < max_attempts:
+    if dropped:
+        note(f"keep-outs in the violations, dropped: {len(dropped)}")
+    if (release or dropped) and attempt < max_attempts:
         for name in release:
             odb.dbWire.destroy(named[name].getWire())
+        with open(keepout_file, "w") as channel:
+            channel.writelines(line for number, line in enumerate(keepout_lines) if number not in dropped)
         retry = os.path.join(work_dir, f"retry_{attempt}.odb")
         odb.write_db(real_db, retry)
         note(f"released {len(release)} held nets; attempt {attempt + 1} starts from {retry}")
