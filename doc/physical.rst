@@ -542,7 +542,7 @@ the nets without wire there, at most 15 passes, and copies their wires into
 the ECO database, checking that each copy decodes as the routed wire did.
 Where the router is left with violations against a held wire, for example
 over a new cell's pin, that net loses its wire and the route starts again
-with it, up to six attempts in all. The held shapes stand in for the wires
+with it, up to ten attempts in all (shared with the check below). The held shapes stand in for the wires
 only as obstacles: sign-off's DRC on the GDS judges the result.
 
 The repair sessions take their parasitics from ``flow/extract.tcl``, in a
@@ -588,8 +588,19 @@ of the stage are not the stage's, and are counted apart. For the others:
 - a held net in a short, or whose wire meets a cell of the stage, loses
   its wire;
 - the next attempt routes the released nets alone, in a scratch database
-  cut down to their pins' area (plus 10 um, with obstructions on every
-  routing layer round it) when that area is under 60 % of the block;
+  cut down to their area when it is under 60 % of the block: the union of
+  each net's own box (its pins and 10 um round them), with the cells
+  outside left out and obstructions on every routing layer over the rest
+  (commit 0117db4; one box round all the nets, as before it, covered
+  90.6 % of the block for 89 nets spread over it);
+- a keep-out that the route cannot keep clear of (the router reports a
+  violation against it, as where a pin's only access passes it) is
+  dropped, and the held nets of its marker lose their wires, so that the
+  router lays out both nets and judges their spacing itself (commit
+  0117db4);
+- when an attempt after the first checks clean, one more check covers
+  every net that the stage routed before the stage is called clean
+  (commit de26d1f);
 - at most ten attempts; markers left after the last fail the stage.
 
 Releasing the held neighbour as well was tried first, on r6-release's

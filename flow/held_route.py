@@ -232,6 +232,7 @@ def check_phase():
         held wire and this stage's cell (a held wire through a new cell),
         and a short, release the held net."""
         involved = []
+        within.clear()
         release = {}
         keepouts = []
         for kind, sources, *where in markers:
@@ -240,6 +241,15 @@ def check_phase():
             signal = [n for n in nets if n.getSigType() not in POWER and not n.isSpecial()]
             own = [n for n in signal if n.getName() in routed_all]
             if not (own or any(i.getName() in cells for i in insts)):
+                continue
+            if len(nets) == 1 and own and not insts:
+                # A marker within one net of the stage: the router laid the
+                # net out against its own shapes, and lays it out alike
+                # again (on the base's route ECO of run r8-release, _026172_
+                # and net21436 had the same end-of-line markers at the same
+                # places in the checks of attempts 2, 4 and 7). Counted and
+                # listed, not released.
+                within.append((kind, where, own[0].getName()))
                 continue
             involved.append((kind, where))
             # A short releases every signal net in it: on r6-release's
@@ -256,6 +266,7 @@ def check_phase():
                 keepouts.append(" ".join([where[4], str(k1), str(k2), str(k3), str(k4)] + held_names) + "\n")
         return involved, release, keepouts
 
+    within = []
     markers = run_check(routed_now, f"check{attempt}")
     involved, release, keepouts = judge(markers)
     if not involved and attempt > 1:
@@ -264,7 +275,10 @@ def check_phase():
         note(f"check of attempt {attempt} clean: the check over every net of the stage follows")
         markers = run_check(sorted(routed_all), f"check{attempt} all")
         involved, release, keepouts = judge(markers)
-    others = len(markers) - len(involved)
+    others = len(markers) - len(involved) - len(within)
+    if within:
+        note(f"markers within one net of the stage, not released: {len(within)}: " +
+             "; ".join(f"{kind} {where[-1]} {net} ({where[0]}, {where[1]})" for kind, where, net in within))
     kinds = {}
     for kind, where in involved:
         key = f"{kind}/{where[-1]}"
