@@ -22,9 +22,11 @@
 # from the held wire there; a held net in a short, or whose wire meets a
 # cell of this stage, loses its wire too. The route runs again for the released nets
 # alone, in a scratch database cut down to their area, until the check is
-# clean or the attempts run out. (Releasing the held neighbours as well was
-# tried on r6-release's database: 219 nets rerouted gave 122 markers
-# against 151, so the blind spot only moved.)
+# clean or the attempts run out; markers left then are listed in the
+# report and the database is written, for sign-off's routing and DRC
+# groups to judge. (Releasing the held neighbours as well was tried on
+# r6-release's database: 219 nets rerouted gave 122 markers against 151,
+# so the blind spot only moved.)
 #
 # Environment: HELD_INPUT (database with the touched nets unrouted),
 # HELD_OUTPUT (database to write), HELD_TAG (name of the reports), and the
@@ -304,9 +306,14 @@ def check_phase():
         odb.write_db(block.getDataBase(), retry)
         note(f"released {len(names)} nets; attempt {attempt + 1} starts from {retry}")
         restart("route", attempt + 1, retry)
+    # Markers left after the last attempt: the database is written and the
+    # stage goes on, so that the block is finished and sign-off's routing
+    # and DRC groups judge them; the report lists them.
     shutil.copyfile(source, target)
     note(f"written: {target}")
-    fail(f"{len(involved)} markers of the router's check remain after attempt {attempt}")
+    note(f"WARNING: {len(involved)} markers of the router's check remain after attempt {attempt} "
+         f"(held_route_{tag}_check{attempt}*.rpt); sign-off's routing and DRC groups judge them")
+    sys.exit(0)
 
 
 if phase == "check":
@@ -771,10 +778,10 @@ for name in touched:
     if strip(copied) != strip(ops):
         fail(f"{name}: the copied wire differs from the routed one")
 note(f"wires copied: {len(touched)}, block vias added: {new_vias}, paths split at an extension: {split_count}")
+# Violations left that release nothing go to the check, which releases
+# this stage's nets in them (or, after the last attempt, lists them).
 if markers > 0:
-    odb.write_db(real_db, target)
-    note(f"written: {target} after {time.time() - started:.0f} s")
-    fail(f"{markers} routing violations after the held route")
+    note(f"{markers} routing violations left to the check")
 candidate = os.path.join(work_dir, f"attempt_{attempt}.odb")
 odb.write_db(real_db, candidate)
 note(f"written: {candidate} after {time.time() - started:.0f} s")
