@@ -542,7 +542,7 @@ the nets without wire there, at most 15 passes, and copies their wires into
 the ECO database, checking that each copy decodes as the routed wire did.
 Where the router is left with violations against a held wire, for example
 over a new cell's pin, that net loses its wire and the route starts again
-with it, up to ten attempts in all (shared with the check below). The held shapes stand in for the wires
+with it, up to sixteen attempts in all (shared with the check below). The held shapes stand in for the wires
 only as obstacles: sign-off's DRC on the GDS judges the result.
 
 The repair sessions take their parasitics from ``flow/extract.tcl``, in a
@@ -601,7 +601,15 @@ of the stage are not the stage's, and are counted apart. For the others:
 - when an attempt after the first checks clean, one more check covers
   every net that the stage routed before the stage is called clean
   (commit de26d1f);
-- at most ten attempts; markers left after the last fail the stage.
+- a marker within one net of the stage (an end-of-line or spacing marker
+  between two shapes of the same net) is listed, not released: the router
+  lays that net out alike again (on run ``r8-release``, ``_026172_`` and
+  ``net21436`` had the same markers at the same places in the checks of
+  attempts 2, 4 and 7; commit 9a8f385);
+- at most sixteen attempts (ten before commit XXXX); markers left after the last are listed in the
+  stage's report and the database is written, so that the block is
+  finished and sign-off's routing and DRC groups judge them (commit
+  a17273a; before it they failed the stage).
 
 Releasing the held neighbour as well was tried first, on r6-release's
 routed database: 219 nets rerouted gave 122 markers against 151, so the

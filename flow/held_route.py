@@ -52,7 +52,11 @@ tag = os.environ.get("HELD_TAG", "eco")
 # router's pass limit in each attempt
 attempt = int(os.environ.get("HELD_ATTEMPT", "1"))
 phase = os.environ.get("HELD_PHASE", "route")
-max_attempts = 10
+# Attempts, route restarts included: on the base's route ECO of run
+# r8-release ten attempts took the stage's markers from 151 to 41, 26, 13
+# and 4 (one of them a short against a held net that the last attempt
+# could no longer release).
+max_attempts = 16
 end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
 tech = Tech()
