@@ -606,7 +606,7 @@ of the stage are not the stage's, and are counted apart. For the others:
   lays that net out alike again (on run ``r8-release``, ``_026172_`` and
   ``net21436`` had the same markers at the same places in the checks of
   attempts 2, 4 and 7; commit 9a8f385);
-- at most sixteen attempts (ten before commit XXXX); markers left after the last are listed in the
+- at most sixteen attempts (ten before commit 084e8f8); markers left after the last are listed in the
   stage's report and the database is written, so that the block is
   finished and sign-off's routing and DRC groups judge them (commit
   a17273a; before it they failed the stage).
