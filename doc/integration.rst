@@ -482,14 +482,11 @@ macros' write enables keep 366.7 ps of setup slack at SS on the base.
 What has been run
 =================
 
-Neither revision is signed off. Run ``r6-release`` routed both to GDS and
-the hand-off views and ended SIGNOFF FAIL on both. Timing, slew, IR drop,
-power and equivalence pass in both, and ``make views-check`` read every
-view of the base back and passed. The route ECO's detailed route left
-corner-spacing markers against its held wires (``routing`` and ``drc``),
-and in the clip-drop revision two shorts (``lvs``), as ``signoff/pending``
-lists. These are layout errors inside the block: the views' ports, pins,
-timing and outline do not depend on them, but the GDS of either revision
-is not yet fit to hand off. The held route now checks its own work and
-reroutes what the check names (trial run ``r7-held-check`` on r6-release's
-databases, by hand); no build or sign-off run has used it yet.
+Neither revision is signed off. Run ``r8-release`` routed both to GDS and
+the hand-off views with the route ECO's held route checking its own work,
+and ended SIGNOFF FAIL on both. Timing, slew, IR drop, power, LVS and
+equivalence pass on the base, and the deck found no corner-spacing marker
+in its windows; one corner-spacing marker of the router's check is left on
+M2 (``routing``), as ``signoff/pending`` lists. The clip-drop revision's held route checked clean; its sign-off run had not ended when this was written. These are layout
+errors inside the block: the views' ports, pins, timing and outline do not
+depend on them, but the GDS of either revision is not yet fit to hand off.

@@ -660,17 +660,31 @@ of run ``r6-release``:
 
 A short of a held net (``_018199_``) against a rerouted one (``net702``)
 came back in three attempts while only the stage's net was released, so a
-short now releases every net in it; and the sixth attempt still left 3
-markers, so the limit is ten. Each check after the first covers only the
-area of the nets just routed; a last check over every net of the stage is
-not made.
+short now releases every net in it.
 
-The checks' markers of the stage on the first attempts equal sign-off's
-routing markers of run ``r6-release`` (139 corner spacing on the base,
-15 more and 4 M2 shorts on the clip-drop revision). The base's second
-attempt has not been run to its end: the scratch route peaked above the
-26 GB of r6-release's attempts, and the next run must give it the machine
-alone.
+On the base's route ECO of run ``r8-release`` (the run record gives every
+attempt and the hand steps between commits), the first two attempts routed
+694 nets uncut in 1,293 s and 1,075 s, and the check found the stage's 151
+markers, as on r6-release. With 139 keep-outs, attempts 3 and 4 (89 and 93
+nets, 90.6 % of the block in one box) took 1,416 s and 1,263 s, and
+attempt 4's router stood at 12 violations against keep-outs, which is what
+led to dropping a keep-out that the route cannot keep clear of. Its check
+found 41 markers. Cut to the union of the nets' own areas (20 % of the
+block and less), attempts 5 to 16 took 87 to 1,260 s a route and 24 to
+488 s a check, and the stage's markers went 41, 26, 13, 4, 7, 1 and 1.
+The last attempts went round the same few nets near (192 to 222, 138 to
+167) um, and one corner-spacing marker was left (``net1697`` on M2), which
+sign-off's routing group reported as its only routing marker
+(``_073366_`` and ``net1697``); the deck found no corner-spacing marker in
+its windows. Since no later attempt checked clean, the check over every
+net of the stage did not run there.
+
+On the clip-drop revision of the same run the first check found the 19
+markers of r7-held-check (15 corner spacing on M3 and 4 M2 shorts), and
+the third attempt's check 5 (corner spacing only, the shorts gone). The
+fifteenth attempt's check was clean, and so was the check over all 30
+nets that the stage had routed, about an hour after the held route
+started, every attempt cut to 20.5 % of the block or less.
 
 ``flow/finish.tcl`` places LVT and SLVT filler
 and decap, writes the final database, the DEF and the netlist and reports

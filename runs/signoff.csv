@@ -5,14 +5,14 @@ chakwal_dea,core_area_um2,66070
 chakwal_dea,die_area_um2,68309
 chakwal_dea,excepted_endpoints,4400
 chakwal_dea,exceptions,24
-chakwal_dea,hold_slack_ns,0.007932
+chakwal_dea,hold_slack_ns,0.007922
 chakwal_dea,max_delays_ns,11.0173
 chakwal_dea,period_ns,1.01725
 chakwal_dea,power_mw,70.7498
 chakwal_dea,setup_slack_ns,0.013221
 chakwal_dea,synth_cells,134249
 chakwal_dea,timed_endpoints,67605
-chakwal_dea,wire_length_um,723338
+chakwal_dea,wire_length_um,723335
 chakwal_dea_eco,bench_estimate_cycles,33753
 chakwal_dea_eco,cell_area_um2,20368
 chakwal_dea_eco,core_area_um2,66070
