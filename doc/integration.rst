@@ -487,6 +487,6 @@ the hand-off views with the route ECO's held route checking its own work,
 and ended SIGNOFF FAIL on both. Timing, slew, IR drop, power, LVS and
 equivalence pass on the base, and the deck found no corner-spacing marker
 in its windows; one corner-spacing marker of the router's check is left on
-M2 (``routing``), as ``signoff/pending`` lists. The clip-drop revision's held route checked clean; its sign-off run had not ended when this was written. These are layout
+M2 (``routing``), as ``signoff/pending`` lists. The clip-drop revision inherits that marker; its own held route checked clean and its LVS passes. These are layout
 errors inside the block: the views' ports, pins, timing and outline do not
 depend on them, but the GDS of either revision is not yet fit to hand off.

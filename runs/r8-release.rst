@@ -9,7 +9,12 @@ base's route ECO (``8_eco.odb``) was made under ``make route-eco`` and
 then, after its held route failed, resumed by hand from its saved
 attempts; the steps are below.
 
-Result: SIGNOFF FAIL on ``chakwal_dea`` on one router marker (and a stale pending row); the clip-drop revision's sign-off run had not ended when this was written.
+Result: SIGNOFF FAIL on both levels, each on one corner-spacing marker of the
+router's check on M2 (``_073366_`` and ``net1697``), left by the base's
+route ECO after sixteen attempts of its held route, and on pending rows
+with nothing failing under them (removed by this commit). LVS, timing in
+both modes at every corner, electrical, IR drop, the deck and the clip-drop
+revision's frozen items pass on both. Release 1.0 is not made.
 
 Commits and steps
 =================
@@ -193,7 +198,7 @@ Own parts of the base: scan shift PASS (16 chains, 16,136 flops, 123 s);
 four-state reset check PASS; clock tree FAIL (core_clk skew 135.8 ps and
 insertion up to 557.2 ps at SS, skew 81.1 ps at FF); SLVT share PASS
 (0.12 %) and utilisation FAIL (0.541: 20,580.3 um2 of cells in
-38,056.7 um2 of rows, band 0.52 to 0.54); view read-back not run yet (held with make signoff).
+38,056.7 um2 of rows, band 0.52 to 0.54); view read-back PASS (Liberty against flat timing within 0.38 ps, up to 50.0 ps optimistic against flat timing with the SDC's derates).
 
 The layout picture is ``runs/r8-release-routed.png`` (``make picture``
 with ``PICTURE_DB`` set to the finished database).
@@ -249,4 +254,45 @@ about an hour. Markers outside the stage's nets and cells in the
 checked area (679) are not the stage's; the base's one marker lies among
 them.
 
-The clip-drop revision's sign-off run had not ended when this was written.
+``signoff run signoff/chakwal_dea_eco.toml`` (the ``chakwal_dea_eco.run``
+part, 21:20 to 22:14):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  goals        3 of 3 items passed (0 cells moved)
+   PASS  equiv, slack (42 of 42), electrical, corners, mutants, power, ir,
+         gatesim, rtl, record and the rest
+   FAIL  lvs          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row chakwal_dea_eco:lvs: remove the row
+   OPEN  routing      5 of 6 items passed
+         fail rules/Corner_Spacing/M2: 1 ...: _073366_ and net1697 at 212.605 165.141 um
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row chakwal_dea_eco:drc: remove the row
+   SIGNOFF FAIL chakwal_dea_eco (not signed off): 27 passed; failed: drc, lvs; open: routing
+
+Figures: setup +13.2 ps (func SS), hold +7.9 ps (FF), power 70.8 mW, IR
+drop 0.86 %, cell area 20,368 um2, wire 723,912 um, 134,425 cells after
+synthesis of the patched RTL, 16,153 registers, router_violations 1
+(the base's), drc_violations 0. The ECO placement stage: 9 cells added,
+1 dead gate removed (``_187479_``), 0 moved or resized, 21 nets to route.
+Timing before (base) and after (ECO) on extracted parasitics
+(``reports/eco_clip_timing.txt``):
+
+.. code-block:: text
+
+   base  func  SS setup WNS  13.2 ps  hold WNS 14.4 ps
+   base  func  FF setup WNS 241.6 ps  hold WNS  7.9 ps
+   base  shift SS setup WNS 196.7 ps  hold WNS 14.4 ps
+   eco   func  SS setup WNS  13.2 ps  hold WNS 14.4 ps
+   eco   func  FF setup WNS 241.6 ps  hold WNS  7.9 ps
+   eco   shift SS setup WNS 196.7 ps  hold WNS 14.4 ps
+
+Own parts of the clip-drop revision: scan shift PASS (16 chains, 16,137
+flops); four-state check of the patched RTL PASS; clock tree, SLVT share and utilisation, and view read-back: see the table that ended make signoff, below.
+
+The table that ended ``make signoff``:
+
+.. code-block:: text
+
+   (make signoff was still running its last parts when this was written)
