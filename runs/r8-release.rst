@@ -50,7 +50,7 @@ folder kept, as follows.
   at commit 4ae6865, and ``make signoff`` ran from 18:59 at that commit.
 
 A ``make route-eco`` from an empty folder at 4ae6865 runs all sixteen
-attempts with that commit's rules, so its attempts 3 and 4 would be cut
+attempts with that commit's rules, so its attempts 3 and 4 may be cut
 to their nets' area and its result can differ from this one.
 
 Held route of the base
@@ -289,10 +289,34 @@ Timing before (base) and after (ECO) on extracted parasitics
    eco   shift SS setup WNS 196.7 ps  hold WNS 14.4 ps
 
 Own parts of the clip-drop revision: scan shift PASS (16 chains, 16,137
-flops); four-state check of the patched RTL PASS; clock tree, SLVT share and utilisation, and view read-back: see the table that ended make signoff, below.
+flops); four-state check of the patched RTL PASS; clock tree FAIL with the base's
+figures (core_clk skew 135.8 ps, insertion up to 557.2 ps at SS; 81.1 ps
+of skew at FF); SLVT share PASS (0.12 %) and utilisation FAIL (0.541:
+20,581.2 um2 of cells in 38,056.7 um2 of rows); view read-back PASS (Liberty against
+flat timing within 0.38 ps, up to 54.5 ps optimistic against flat timing
+with the SDC's derates, on ``scan_out[13]``).
 
 The table that ended ``make signoff``:
 
 .. code-block:: text
 
-   (make signoff was still running its last parts when this was written)
+   Part                         Result
+   chakwal_dea.build            PASS
+   chakwal_dea.run              FAIL
+   chakwal_dea.scan-shift       PASS
+   chakwal_dea.xcheck           PASS
+   chakwal_dea.clock-tree       FAIL
+   chakwal_dea.vt-share         FAIL
+   chakwal_dea.views-check      PASS
+   chakwal_dea_eco.build        PASS
+   chakwal_dea_eco.run          FAIL
+   chakwal_dea_eco.scan-shift   PASS
+   chakwal_dea_eco.xcheck       PASS
+   chakwal_dea_eco.clock-tree   FAIL
+   chakwal_dea_eco.vt-share     FAIL
+   chakwal_dea_eco.views-check  PASS
+
+``make signoff`` ran from 18:59 to 22:31 with the hold from 19:57 to
+21:17 (the ECO's build beside it, 19:49 to 21:17). A clean clone of commit
+c9178d7 (this record's first full form) passed ``.ci/run`` in 11 min 32 s
+(57 min of CPU), beside the last own parts of ``make signoff``.
