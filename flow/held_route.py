@@ -24,9 +24,10 @@
 # alone, in a scratch database cut down to their area, until the check is
 # clean or the attempts run out; markers left then are listed in the
 # report and the database is written, for sign-off's routing and DRC
-# groups to judge. (Releasing the held neighbours as well was tried on
-# r6-release's database: 219 nets rerouted gave 122 markers against 151,
-# so the blind spot only moved.)
+# groups to judge. (Releasing the held neighbours of every marker was tried
+# on r6-release's database: 219 nets rerouted gave 122 markers against 151,
+# so the blind spot only moved. Only a net that an earlier check named as
+# well releases its markers' held neighbours.)
 #
 # Environment: HELD_INPUT (database with the touched nets unrouted),
 # HELD_OUTPUT (database to write), HELD_TAG (name of the reports), and the
@@ -56,7 +57,11 @@ phase = os.environ.get("HELD_PHASE", "route")
 # r8-release ten attempts took the stage's markers from 151 to 41, 26, 13
 # and 4 (one of them a short against a held net that the last attempt
 # could no longer release).
-max_attempts = 16
+# Late attempts route a few nets in a cut scratch database (87 to 171 s
+# each on the base, and 24 to 29 s for their check), so the limit stands at
+# 24: a net that recurs in the check releases its held neighbours (below),
+# and each such round costs an attempt.
+max_attempts = 24
 end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
 tech = Tech()
@@ -68,6 +73,12 @@ work_dir = os.path.join(tcl("set flow_dir"), f"held_route_{tag}")
 os.makedirs(work_dir, exist_ok=True)
 first = attempt == 1 and phase == "route"
 report = open(os.path.join(report_dir, f"held_route_{tag}.txt"), "w" if first else "a")
+if first:
+    # An earlier stage's check reports would count as this stage's history
+    # (see judge below)
+    for name in os.listdir(report_dir):
+        if re.fullmatch(re.escape(f"held_route_{tag}_check") + r"\d+(_all)?\.rpt", name):
+            os.remove(os.path.join(report_dir, name))
 threads = os.environ.get("ROUTE_THREADS") or tcl("set route_threads")
 
 
@@ -230,15 +241,34 @@ def check_phase():
                     markers[(kind, sources.strip(), *rest)] = None
         return markers
 
+    # Nets named with another net in a marker of an earlier attempt's check
+    named_before = set()
+    for number in range(1, attempt):
+        earlier = os.path.join(report_dir, f"held_route_{tag}_check{number}.rpt")
+        if not os.path.exists(earlier):
+            continue
+        for _, sources, *_ in MARKER.findall(open(earlier).read()):
+            names = re.findall(r"net:(\S+)", sources)
+            if len(names) > 1:
+                named_before.update(names)
+
     def judge(markers):
         """The markers that involve this stage's nets or cells, the nets to
         release, and the keep-outs for the next attempt. A marker between
         this stage's net and a held wire or a cell releases this stage's
         net, and the marker's box becomes a keep-out; a marker between a
         held wire and this stage's cell (a held wire through a new cell),
-        and a short, release the held net."""
+        and a short, release the held net. A net of this stage that an
+        earlier check named too releases its marker's held nets with it,
+        and no keep-out is added: on the base's route ECO of run
+        r8-release, net1697 met a different held neighbour on M2 or M3 in
+        each of the checks of attempts 10, 12, 15 and 16 (net17180, net998,
+        _073423_, _073370_, _073366_), each keep-out moving the corner to
+        the next held wire, while between two nets that it lays out itself
+        the router keeps corner spacing."""
         involved = []
         within.clear()
+        neighbours.clear()
         release = {}
         keepouts = []
         for kind, sources, *where in markers:
@@ -261,10 +291,13 @@ def check_phase():
             # A short releases every signal net in it: on r6-release's
             # clip-drop database the same M2 short of a held net (_018199_)
             # against a rerouted one (net702) came back in three attempts.
-            for net in signal if (kind == "Short" or not own) else own:
+            recurring = [n for n in own if n.getName() in named_before]
+            for net in signal if (kind == "Short" or not own or recurring) else own:
                 if net.getWire() is not None:
                     release[net.getName()] = net
-            if own and (insts or len(own) < len(nets)):
+            if recurring and not insts:
+                neighbours.update(n.getName() for n in signal if n.getName() not in routed_all)
+            elif own and (insts or len(own) < len(nets)):
                 # The keep-out names its marker's held nets, which a route
                 # that cannot keep clear of it releases (route phase)
                 k1, k2, k3, k4 = (round(float(v) * unit) for v in where[:4])
@@ -273,6 +306,7 @@ def check_phase():
         return involved, release, keepouts
 
     within = []
+    neighbours = set()
     markers = run_check(routed_now, f"check{attempt}")
     involved, release, keepouts = judge(markers)
     if not involved and attempt > 1:
@@ -300,6 +334,9 @@ def check_phase():
         sys.exit(0)
     names = sorted(release)
     note(f"nets in the markers: {len(names)} {' '.join(names[:20])}")
+    if neighbours:
+        note(f"held neighbours of nets that an earlier check named, released with them: "
+             f"{len(neighbours)} {' '.join(sorted(neighbours)[:20])}")
     if names and attempt < max_attempts:
         for name in names:
             odb.dbWire.destroy(release[name].getWire())
