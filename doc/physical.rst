@@ -542,7 +542,7 @@ the nets without wire there, at most 15 passes, and copies their wires into
 the ECO database, checking that each copy decodes as the routed wire did.
 Where the router is left with violations against a held wire, for example
 over a new cell's pin, that net loses its wire and the route starts again
-with it, up to sixteen attempts in all (shared with the check below). The held shapes stand in for the wires
+with it, up to 24 attempts in all (shared with the check below). The held shapes stand in for the wires
 only as obstacles: sign-off's DRC on the GDS judges the result.
 
 The repair sessions take their parasitics from ``flow/extract.tcl``, in a
@@ -606,14 +606,22 @@ of the stage are not the stage's, and are counted apart. For the others:
   lays that net out alike again (on run ``r8-release``, ``_026172_`` and
   ``net21436`` had the same markers at the same places in the checks of
   attempts 2, 4 and 7; commit 9a8f385);
-- at most sixteen attempts (ten before commit 084e8f8); markers left after the last are listed in the
+- a net of the stage that the check of an earlier attempt also named in
+  a marker with another net takes the held nets of its markers with it
+  into the next attempt, and no keep-out is added for those markers, so
+  that the router lays out both nets and keeps their spacing itself
+  (commit 1732360: on run ``r8-release`` each keep-out round ``net1697``
+  only moved its corner-spacing marker to the next held wire);
+- at most 24 attempts (ten before commit 084e8f8, sixteen before commit
+  1732360); markers left after the last are listed in the
   stage's report and the database is written, so that the block is
   finished and sign-off's routing and DRC groups judge them (commit
   a17273a; before it they failed the stage).
 
-Releasing the held neighbour as well was tried first, on r6-release's
-routed database: 219 nets rerouted gave 122 markers against 151, so the
-blind spot only moved. Figures of run ``r7-held-check``, on the databases
+Releasing the held neighbour of every marker was tried first, on
+r6-release's routed database: 219 nets rerouted gave 122 markers against
+151, so the blind spot only moved; the rule of commit 1732360 releases
+the neighbours of a recurring net only. Figures of run ``r7-held-check``, on the databases
 of run ``r6-release``:
 
 .. list-table::
@@ -678,6 +686,21 @@ sign-off's routing group reported as its only routing marker
 (``_073366_`` and ``net1697``); the deck found no corner-spacing marker in
 its windows. Since no later attempt checked clean, the check over every
 net of the stage did not run there.
+
+Run ``r9-release`` resumed that held route by hand at the check of
+attempt 16, with the rule of commit 1732360: ``net1697``, named in the
+check of attempt 15 as well, took its held neighbour ``_073366_`` with
+it. Attempt 17 (2 nets, 131 s) left one router violation against a
+keep-out, which was dropped and its held net ``_073370_`` released;
+attempt 18 (3 nets, 94 s) routed with no violation, its check was clean,
+and the check over all 714 nets of the stage (6 strips, 504 s) found no
+marker of the stage apart from 16 within single nets of the stage
+(end-of-line and spacing markers on M2 of ``net21436``, ``net4026``,
+``_026172_`` and ``net3381``), which are listed, not released. The
+resumed part took 13 minutes and peaked at 40.0 GB (the check over every
+net). The sixteen attempts before it ran under the rules before commit
+1732360, so a ``make route-eco`` from an empty folder can differ from
+this route.
 
 On the clip-drop revision of the same run the first check found the 19
 markers of r7-held-check (15 corner spacing on M3 and 4 M2 shorts), and
