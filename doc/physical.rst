@@ -606,12 +606,19 @@ of the stage are not the stage's, and are counted apart. For the others:
   lays that net out alike again (on run ``r8-release``, ``_026172_`` and
   ``net21436`` had the same markers at the same places in the checks of
   attempts 2, 4 and 7; commit 9a8f385);
-- a net of the stage that the check of an earlier attempt also named in
-  a marker with another net takes the held nets of its markers with it
-  into the next attempt, and no keep-out is added for those markers, so
-  that the router lays out both nets and keeps their spacing itself
-  (commit 1732360: on run ``r8-release`` each keep-out round ``net1697``
-  only moved its corner-spacing marker to the next held wire);
+- a net of the stage that the checks of two earlier attempts also named,
+  as a net of the stage, in a marker with another net takes the held nets
+  of its markers with it into the next attempt, and no keep-out is added
+  for those markers, so that the router lays out both nets and keeps
+  their spacing itself (commit 1732360: on run ``r8-release`` each
+  keep-out round ``net1697`` only moved its corner-spacing marker to the
+  next held wire). In commit 1732360 one earlier check sufficed and a held
+  neighbour named in it counted too, so that a released neighbour
+  released its own neighbours at its first marker: on the clip-drop ECO
+  of run ``r9-release`` the stage's markers went 6, 20, 18 and 32 and its
+  nets from 7 to 47 over attempts 5 to 13, and the run was stopped; the
+  rule now counts only checks in which the net was the stage's own, and
+  asks for two;
 - at most 24 attempts (ten before commit 084e8f8, sixteen before commit
   1732360); markers left after the last are listed in the
   stage's report and the database is written, so that the block is
@@ -690,7 +697,9 @@ net of the stage did not run there.
 Run ``r9-release`` resumed that held route by hand at the check of
 attempt 16, with the rule of commit 1732360: ``net1697``, named in the
 check of attempt 15 as well, took its held neighbour ``_073366_`` with
-it. Attempt 17 (2 nets, 131 s) left one router violation against a
+it. (Under the rule as corrected after it, ``net1697`` had been named as
+a net of the stage in four earlier checks, so the corrected rule takes
+the same decision there.) Attempt 17 (2 nets, 131 s) left one router violation against a
 keep-out, which was dropped and its held net ``_073370_`` released;
 attempt 18 (3 nets, 94 s) routed with no violation, its check was clean,
 and the check over all 714 nets of the stage (6 strips, 504 s) found no

@@ -26,8 +26,9 @@
 # report and the database is written, for sign-off's routing and DRC
 # groups to judge. (Releasing the held neighbours of every marker was tried
 # on r6-release's database: 219 nets rerouted gave 122 markers against 151,
-# so the blind spot only moved. Only a net that an earlier check named as
-# well releases its markers' held neighbours.)
+# so the blind spot only moved. Only a net of the stage that the checks of
+# two earlier attempts named as well releases its markers' held
+# neighbours.)
 #
 # Environment: HELD_INPUT (database with the touched nets unrouted),
 # HELD_OUTPUT (database to write), HELD_TAG (name of the reports), and the
@@ -59,8 +60,8 @@ phase = os.environ.get("HELD_PHASE", "route")
 # could no longer release).
 # Late attempts route a few nets in a cut scratch database (87 to 171 s
 # each on the base, and 24 to 29 s for their check), so the limit stands at
-# 24: a net that recurs in the check releases its held neighbours (below),
-# and each such round costs an attempt.
+# 24: a net that recurs in the checks releases its held neighbours
+# (below), and each such round costs an attempt.
 max_attempts = 24
 end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
@@ -241,16 +242,28 @@ def check_phase():
                     markers[(kind, sources.strip(), *rest)] = None
         return markers
 
-    # Nets named with another net in a marker of an earlier attempt's check
-    named_before = set()
+    # Nets of the stage named with another net in the markers of at least
+    # two earlier attempts' checks. Only a net that was the stage's own at
+    # that check counts: with held neighbours counted too (commit 1732360),
+    # a released neighbour counted as recurring at its first marker and
+    # released its own neighbours in turn, and on the clip-drop ECO of run
+    # r9-release the stage grew from 6 markers to 32 and from 7 nets to 47
+    # in attempts 5 to 13.
+    checks_naming = {}
+    stage_nets = set()
     for number in range(1, attempt):
+        stage_nets.update(open(nets_file(number)).read().split())
         earlier = os.path.join(report_dir, f"held_route_{tag}_check{number}.rpt")
         if not os.path.exists(earlier):
             continue
+        named = set()
         for _, sources, *_ in MARKER.findall(open(earlier).read()):
             names = re.findall(r"net:(\S+)", sources)
             if len(names) > 1:
-                named_before.update(names)
+                named.update(find(block, "net", n).getName() for n in names)
+        for name in named & stage_nets:
+            checks_naming[name] = checks_naming.get(name, 0) + 1
+    named_before = {name for name, count in checks_naming.items() if count >= 2}
 
     def judge(markers):
         """The markers that involve this stage's nets or cells, the nets to
@@ -258,9 +271,9 @@ def check_phase():
         this stage's net and a held wire or a cell releases this stage's
         net, and the marker's box becomes a keep-out; a marker between a
         held wire and this stage's cell (a held wire through a new cell),
-        and a short, release the held net. A net of this stage that an
-        earlier check named too releases its marker's held nets with it,
-        and no keep-out is added: on the base's route ECO of run
+        and a short, release the held net. A net of this stage that the
+        checks of two earlier attempts named too releases its marker's held
+        nets with it, and no keep-out is added: on the base's route ECO of run
         r8-release, net1697 met a different held neighbour on M2 or M3 in
         each of the checks of attempts 10, 12, 15 and 16 (net17180, net998,
         _073423_, _073370_, _073366_), each keep-out moving the corner to
