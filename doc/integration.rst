@@ -482,11 +482,15 @@ macros' write enables keep 366.7 ps of setup slack at SS on the base.
 What has been run
 =================
 
-Neither revision is signed off. Run ``r8-release`` routed both to GDS and
-the hand-off views with the route ECO's held route checking its own work,
-and ended SIGNOFF FAIL on both. Timing, slew, IR drop, power, LVS and
-equivalence pass on the base, and the deck found no corner-spacing marker
-in its windows; one corner-spacing marker of the router's check is left on
-M2 (``routing``), as ``signoff/pending`` lists. The clip-drop revision inherits that marker; its own held route checked clean and its LVS passes. These are layout
-errors inside the block: the views' ports, pins, timing and outline do not
-depend on them, but the GDS of either revision is not yet fit to hand off.
+Both revisions are signed off at commit 0eaa0d1 (run ``r9-release``):
+SIGNOFF PASS on ``chakwal_dea`` and ``chakwal_dea_eco``, with timing, slew,
+IR drop, power, LVS, equivalence, the router's markers and the deck's
+windows passing on each. The views of both revisions were written from
+their routed databases in that run's build folder and read back (Liberty
+within 0.38 ps of the block's own timing at the same corner). Two of the
+project's own checks miss their bounds inside the block, as
+``signoff/pending`` lists: the core clock tree (skew 135.8 ps, insertion up
+to 557.2 ps at SS) and the routed utilisation (0.541 against 0.52 to
+0.54). Neither changes the ports, pins, outline or timing views given
+here; the clock insertion is in the Liberty views' clock-to-output and
+setup figures. Release 1.0 is not yet made (the README says why).

@@ -19,11 +19,11 @@ chakwal_dea_eco,core_area_um2,66070
 chakwal_dea_eco,die_area_um2,68309
 chakwal_dea_eco,excepted_endpoints,4400
 chakwal_dea_eco,exceptions,24
-chakwal_dea_eco,hold_slack_ns,0.007934
+chakwal_dea_eco,hold_slack_ns,0.007924
 chakwal_dea_eco,max_delays_ns,11.0173
 chakwal_dea_eco,period_ns,1.01725
 chakwal_dea_eco,power_mw,70.7505
 chakwal_dea_eco,setup_slack_ns,0.013221
 chakwal_dea_eco,synth_cells,134425
 chakwal_dea_eco,timed_endpoints,67609
-chakwal_dea_eco,wire_length_um,723917
+chakwal_dea_eco,wire_length_um,723911
