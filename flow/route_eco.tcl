@@ -41,6 +41,25 @@ if {[info exists ::env(ECO_INPUT)]} {
 
 # At most this many new cells in each hold repair pass, about 0.2 % of the block
 set eco_buffer_percent 0.2
+
+# Margins of this stage
+# The session extracts the routed block and times it, so its hold margin
+# covers what separates it from sign-off and what the block's hold loses
+# when a top times it flat. On r9-release's routed block
+# (scripts/estimate_drift.tcl, DRIFT_STAGE=route; physical document, section
+# Repair margins) this session gave at most 0.97 ps more FF hold slack than
+# one corner a session on sign-off's parasitics, over 33,718 endpoints, and
+# the same slews. The sign-off tool's closing notes give 4 to 6 ps less hold
+# inside a block timed flat at a top than alone. Hence 1 + 5 ps. A new
+# buffer's wires, which the session does not see, only add hold slack. The
+# global-route margin (settings.tcl, hold_margins) is not read here: on
+# r9-release its 10 ps spent 313 of the stage's 314 hold buffers on
+# endpoints that already had 0.9 to 10 ps, and took the rows to 0.541.
+set route_hold_margin 6.0
+# Slew and load: the same slews as sign-off's, and 5 % for the wires of the
+# merged and new nets, which the session does not see.
+set route_slew_margin 5
+set route_cap_margin 5
 if {[info exists ::env(ECO_THREADS)]} {
   set eco_threads $::env(ECO_THREADS)
 } else {
@@ -153,11 +172,9 @@ proc slew_violators {} {
   return $pins
 }
 
-if {$eco_mode eq "swap"} {
-  set_thread_count 4
-  open_eco_session $flow_dir/$eco_input $sdc_func $flow_dir/8_swap_input.spef
+# The drivers of the nets that break the slew limit take their SLVT twins
+proc swap_slew_drivers {} {
   set block [ord::get_db_block]
-  report_eco swap_before
   set swapped {}
   foreach pin [slew_violators] {
     set net [get_nets -of_objects [get_pins $pin]]
@@ -177,10 +194,166 @@ if {$eco_mode eq "swap"} {
     puts "swapped $name: $change"
   }
   puts "drivers swapped: [dict size $swapped]"
+}
+
+if {$eco_mode eq "swap"} {
+  set_thread_count 4
+  open_eco_session $flow_dir/$eco_input $sdc_func $flow_dir/8_swap_input.spef
+  set block [ord::get_db_block]
+  report_eco swap_before
+  swap_slew_drivers
   report_eco swap_after
   global_connect
   write_db $flow_dir/$eco_output
   exit
+}
+
+# Hold buffer recovery
+# The tree and global-route stages repair hold to their margin on estimates.
+# Extracted, most of those buffers' paths hold tens of ps more, and the
+# routed block fills more of its rows than the specification's 53 % within
+# one point allows once this stage's own cells are added (r9-release: 0.541).
+# A hold buffer goes when the worst hold path through it, at either corner,
+# has at least its own largest delay at SS plus recovery_guard of slack, in
+# the func mode as the session stands after the earlier removals and in the
+# shift mode as the shift session found it. Largest slack first, and one per
+# chain of hold buffers, since the shift mode is not timed again here. Its
+# driver then drives its loads, and the merged net is routed again. At most
+# recovery_count buffers go, so that the nets to route stay few.
+set recovery_guard 15.0
+set recovery_count 150
+# The driver's setup slack must stay at least this, since it takes the
+# buffer's loads.
+set recovery_setup_slack 30.0
+
+proc hold_buffer_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] && [string match BUFx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "" || $slack > 1e5} {
+    return inf
+  }
+  return $slack
+}
+
+# Worst hold slack through each hold buffer's output, in ps
+proc write_buffer_slack {file} {
+  set channel [open $file w]
+  foreach inst [hold_buffer_insts] {
+    puts $channel "[$inst getName]\t[pin_slack [get_pins [$inst getName]/Y] min]"
+  }
+  close $channel
+}
+
+# The first hold buffer of the chain that holds this one
+proc chain_root {inst} {
+  set seen {}
+  while {1} {
+    dict set seen [$inst getName] 1
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return [$inst getName]
+    }
+    set up ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set up [$iterm getInst]
+      }
+    }
+    if {$up eq "" || ![string match hold* [$up getName]] || [dict exists $seen [$up getName]]} {
+      return [$inst getName]
+    }
+    set inst $up
+  }
+}
+
+# Largest delay of a buffer through A to Y at SS, in ps
+proc buffer_delay {name} {
+  set worst 0.0
+  foreach arc [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]] {
+    foreach value [concat [get_property $arc delay_max_rise] [get_property $arc delay_max_fall]] {
+      if {$value ne "" && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+proc recover_hold_buffers {shift_file} {
+  global recovery_guard recovery_count recovery_setup_slack report_dir
+  set block [ord::get_db_block]
+  if {![file exists $shift_file]} {
+    error "no shift-mode slack of the hold buffers: $shift_file"
+  }
+  set shift {}
+  set channel [open $shift_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] name slack
+    dict set shift $name $slack
+  }
+  close $channel
+
+  set candidates {}
+  foreach inst [hold_buffer_insts] {
+    set name [$inst getName]
+    if {![dict exists $shift $name] || [dict get $shift $name] eq "inf"} continue
+    set slack [pin_slack [get_pins $name/Y] min]
+    if {$slack eq "inf"} continue
+    set least [expr {min($slack, [dict get $shift $name])}]
+    # This only shortens the list: a buffer under twice the guard could
+    # qualify only with a delay under the guard (the 150 taken on the trial
+    # of r10-release delayed 19.9 to 44.5 ps at SS).
+    if {$least < 2 * $recovery_guard} continue
+    lappend candidates [list $name $least]
+  }
+  set log [open $report_dir/eco_recovered_buffers.txt w]
+  puts $log "buffer\tslack_before\tshift_slack\tdelay_ss\tdriver_setup\tmerged_net"
+  set chains {}
+  set merged {}
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {[llength $merged] >= $recovery_count} break
+    lassign $candidate name
+    set inst [$block findInst $name]
+    set root [chain_root $inst]
+    if {[dict exists $chains $root]} continue
+    set delay [buffer_delay $name]
+    set needed [expr {$delay + $recovery_guard}]
+    set slack [pin_slack [get_pins $name/Y] min]
+    if {$slack eq "inf" || $slack < $needed || [dict get $shift $name] < $needed} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set setup [pin_slack $driver_pin max]
+    if {$setup ne "inf" && $setup < $recovery_setup_slack} continue
+    remove_buffers [get_cells $name]
+    if {[$block findInst $name] ne "NULL"} {
+      puts "hold buffer $name stays: remove_buffers kept it"
+      continue
+    }
+    set net [$driver getNet]
+    dict set chains $root 1
+    lappend merged $driver
+    puts $log [format "%s\t%.2f\t%.2f\t%.2f\t%s\t%s" $name $slack [dict get $shift $name] $delay $setup [$net getName]]
+  }
+  close $log
+  puts "hold buffers recovered: [llength $merged] of [llength $candidates] with at least [expr {2 * $recovery_guard}] ps in both modes"
+  # The drivers' output pins, whose nets are routed again
+  return $merged
 }
 
 # Repair sessions
@@ -188,6 +361,8 @@ if {$eco_mode in {shift func}} {
   set_thread_count 4
   if {$eco_mode eq "shift"} {
     open_eco_session $flow_dir/$eco_input $sdc_shift $flow_dir/8_eco_shift_input.spef 0
+    # Every hold buffer's slack in this mode, for the recovery in the func session
+    write_buffer_slack $flow_dir/8_eco_shift_buffers.tsv
     # Only the scan inputs miss hold in shift mode. The register paths keep
     # their sign-off slack and are left alone, to keep the change small.
     set_false_path -hold -from [all_registers]
@@ -201,12 +376,25 @@ if {$eco_mode in {shift func}} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
   set before [cell_state]
-
-  # Sizing first, then buffers
+  # The recovery runs ahead of the incremental global route, which cannot
+  # follow a merged net (GRT-0703). The merged nets lose their wires here.
+  set recovered_drivers {}
   if {$eco_mode eq "func"} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+    set recovered_drivers [recover_hold_buffers $flow_dir/8_eco_shift_buffers.tsv]
+    foreach iterm $recovered_drivers {
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -start_incremental
+
+  # Flavour swaps and sizing, then buffers
+  if {$eco_mode eq "func"} {
+    swap_slew_drivers
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
     repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
       -skip_pin_swap -skip_buffer_removal -verbose
   }
@@ -214,7 +402,7 @@ if {$eco_mode in {shift func}} {
   # since on r3-closure a single pass to the margin spent the cap on 528
   # endpoints under it and left two at -13.7 ps. What either pass leaves
   # shows in the report after it.
-  foreach margin [list 0 [dict get $hold_margins route]] {
+  foreach margin [list 0 $route_hold_margin] {
     if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $eco_buffer_percent \
         -verbose} message]} {
       if {![string match *RSZ-0060* $message]} {
@@ -285,9 +473,17 @@ if {$eco_mode in {shift func}} {
     }
   }
   puts "cells added: $added, resized: $resized, moved: $moved, removed: $removed"
-  # A removed cell's nets are not traced here, and the repairs are set up to remove none.
-  if {$removed > 0} {
-    error "the repair removed $removed cells"
+  # Only the recovery removes cells, and it names the merged nets; the
+  # repairs are set up to remove none.
+  if {$removed != [llength $recovered_drivers]} {
+    error "the session removed $removed cells and the recovery [llength $recovered_drivers]"
+  }
+  foreach iterm $recovered_drivers {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "a recovered buffer's driver [[$iterm getInst] getName] lost its net"
+    }
+    dict set touched [$net getName] $net
   }
 
   # The touched nets lose their wires here and are routed again in the route session.

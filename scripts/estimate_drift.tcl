@@ -21,6 +21,8 @@ file mkdir $drift_dir
 # One corner per session
 # The flow's sessions with both corners gave other FF slacks on the same
 # SPEF than sign-off, which times one corner a session, so we do the same.
+# The route ECO's kind of session, with both corners, keeps the flow's own.
+rename read_corners read_both_corners
 proc read_corners {} {
   global corner lib_dir repair_flavours macro_liberty
   define_corners $corner
@@ -56,9 +58,9 @@ proc endpoint_class {pin} {
 }
 
 # Worst hold path of every endpoint, with its arrival and capture clock
-proc write_hold {file} {
+proc write_hold {file args} {
   set worst {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 {*}$args] {
     set pin [$end pin]
     set name [get_full_name $pin]
     set slack [$end slack]
@@ -136,6 +138,32 @@ proc time_side {side} {
     estimate_parasitics -placement
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+  } elseif {$side eq "session"} {
+    # The route ECO's session: the routed block extracted by the flow's own
+    # script and both corners loaded, then timed at this one.
+    set spef $drift_dir/${corner}_session.spef
+    set ::env(EXTRACT_DB) $flow_dir/9_final.odb
+    set ::env(EXTRACT_SPEF) $spef
+    global root
+    if {[catch {exec openroad -no_init -threads 1 -exit $root/flow/extract.tcl} message]} {
+      error "extraction failed: $message"
+    }
+    read_db $flow_dir/9_final.odb
+    if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+      read_lef $slvt_lef
+    }
+    read_both_corners
+    foreach both {SS FF} {
+      read_spef -corner $both $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    set prefix $drift_dir/${corner}_$side
+    puts "hold endpoints: [write_hold $prefix.hold.tsv -corner $corner]"
+    if {$corner eq "SS"} {
+      write_loads $prefix.loads.tsv
+    }
+    return
   } else {
     # The parasitics come before the SDC, since its port delays follow the
     # clock arrival that they give.
@@ -457,6 +485,89 @@ proc signoff_table {channel corner} {
     $corner $compared $absent $largest $largest_pin]
 }
 
+# The route ECO's session against one corner a session on sign-off's
+# parasitics. A positive difference is slack that the ECO's session sees
+# and sign-off does not, which the route ECO's hold margin has to cover.
+proc session_table {channel corner} {
+  global drift_dir
+  set reference {}
+  foreach row [read_table $drift_dir/${corner}_extracted.hold.tsv] {
+    dict set reference [lindex $row 0] [lindex $row 2]
+  }
+  set unmatched 0
+  set rows {}
+  foreach row [read_table $drift_dir/${corner}_session.hold.tsv] {
+    lassign $row name class slack
+    if {![dict exists $reference $name]} {
+      incr unmatched
+      continue
+    }
+    set other [dict get $reference $name]
+    dict lappend rows $class [list [expr {$slack - $other}] $slack $other $name]
+    dict lappend rows all [list [expr {$slack - $other}] $slack $other $name]
+  }
+  puts $channel "$corner hold, route ECO session minus one-corner session on sign-off's parasitics (ps), $unmatched session endpoints without a match"
+  puts $channel [format "%-7s %6s %7s %7s %7s %7s  %s" class count mean most p99 p999 "most among session slacks under 20 ps"]
+  foreach class {macro data scan gate output other all} {
+    if {![dict exists $rows $class]} continue
+    set list [dict get $rows $class]
+    set shift [lmap row $list {lindex $row 0}]
+    set near [lmap row $list {if {[lindex $row 1] < 20.0} {set row} else continue}]
+    set worst_near "none"
+    if {[llength $near]} {
+      set row [lindex [lsort -real -decreasing -index 0 $near] 0]
+      set worst_near [format "%.2f at %s (%.2f against %.2f), %d endpoints" [lindex $row 0] [lindex $row 3] \
+        [lindex $row 1] [lindex $row 2] [llength $near]]
+    }
+    puts $channel [format "%-7s %6d %7.2f %7.2f %7.2f %7.2f  %s" $class [llength $list] [mean $shift] \
+      [tcl::mathfunc::max {*}$shift] [percentile $shift 0.99] [percentile $shift 0.999] $worst_near]
+  }
+  puts $channel ""
+}
+
+# SS slew in the route ECO's session against sign-off's parasitics
+proc session_slew_table {channel} {
+  global drift_dir slew_floor
+  foreach side {session extracted} {
+    set slew($side) {}
+    foreach row [read_table $drift_dir/SS_$side.loads.tsv] {
+      lassign $row kind name value
+      if {$kind eq "pin"} {
+        dict set slew($side) $name $value
+      }
+    }
+  }
+  set ratios {}
+  set worst {}
+  dict for {name value} $slew(session) {
+    if {![dict exists $slew(extracted) $name]} continue
+    set other [dict get $slew(extracted) $name]
+    if {max($value, $other) <= $slew_floor || $value <= 0} continue
+    set ratio [expr {$other / $value}]
+    lappend ratios $ratio
+    if {$worst eq "" || $ratio > [lindex $worst 0]} {
+      set worst [list $ratio $name $value $other]
+    }
+  }
+  if {![llength $ratios]} {
+    error "no pin above $slew_floor ps on either side"
+  }
+  puts $channel [format "SS slew above %.0f ps on either side: %d pins, sign-off's parasitics over the session's: median %.4f p99 %.4f max %.4f (%s, %.1f against %.1f ps)" \
+    $slew_floor [llength $ratios] [percentile $ratios 0.5] [percentile $ratios 0.99] {*}$worst]
+  puts $channel ""
+}
+
+proc compare_route {} {
+  global drift_dir
+  set channel [open $drift_dir/route_drift.txt w]
+  foreach corner {FF SS} {
+    session_table $channel $corner
+  }
+  session_slew_table $channel
+  close $channel
+  puts [exec cat $drift_dir/route_drift.txt]
+}
+
 proc compare {} {
   global drift_dir
   set channel [open $drift_dir/drift.txt w]
@@ -480,6 +591,7 @@ proc compare {} {
 switch -- $stage {
   placement -
   estimate -
+  session -
   extracted {
     if {$corner ni {FF SS}} {
       error "DRIFT_CORNER must be FF or SS"
@@ -488,6 +600,23 @@ switch -- $stage {
   }
   compare {
     compare
+  }
+  route {
+    set jobs {}
+    foreach corner {FF SS} {
+      foreach side {session extracted} {
+        set log $drift_dir/${corner}_$side.log
+        set command "DRIFT_STAGE=$side DRIFT_CORNER=$corner openroad -no_init -threads 1 -exit [file normalize [info script]] > $log 2>&1"
+        lappend jobs [list $log [open "|[list sh -c $command]" r]]
+      }
+    }
+    foreach job $jobs {
+      lassign $job log channel
+      if {[catch {close $channel} message]} {
+        error "session failed, see $log: $message"
+      }
+    }
+    compare_route
   }
   all {
     foreach sides {{estimate extracted} {placement}} {
@@ -509,6 +638,6 @@ switch -- $stage {
     compare
   }
   default {
-    error "DRIFT_STAGE must be placement, estimate, extracted, compare or all"
+    error "DRIFT_STAGE must be placement, estimate, extracted, session, compare, route or all"
   }
 }
