@@ -520,8 +520,11 @@ threads (``ROUTE_THREADS``), and make refuses to start it with less than
 
 ``flow/route_eco.tcl`` takes the last misses on the routed database, in
 three sessions on extracted parasitics. The shift session repairs hold on
-the scan inputs. The functional session repairs slew first, then setup by
-sizing and Vt swaps only, then hold with at most 0.2 % new buffers. Every
+the scan inputs and records every hold buffer's shift-mode slack. The
+functional session first takes back hold buffers that its slack allows
+(section Repair margins, Route stage), swaps slew-breaking drivers to SLVT,
+then repairs slew, then setup by sizing and Vt swaps only, then hold with
+at most 0.2 % new buffers. Every
 routed cell is locked around legalisation, so new cells go into free sites
 and nothing else moves, and only the nets of new or changed cells lose
 their wires. The route session then routes those nets with
@@ -886,6 +889,68 @@ sum the extracted wire capacitance is 0.82 of the estimate, but the ratio
 spreads from 0.48 to 0.97 between the 10th and 90th percentiles. The nets
 that fail are the ones that grew or slowed down. Scaling the capacitance
 down would move the mean and make those nets look better still.
+
+Route stage
+-----------
+
+The route ECO (``flow/route_eco.tcl``) extracts the routed block and times
+it in a session with both corners loaded. Its margins cover only what
+separates that session from sign-off, measured by
+``scripts/estimate_drift.tcl`` with ``DRIFT_STAGE=route`` on run
+``r9-release``'s finished block (run ``r10-route-drift``). Against one
+corner a session on sign-off's parasitics, whose slacks equal sign-off's on
+every endpoint, the session gave at most 0.97 ps more FF hold slack (a
+fabric-clock register's D pin) and 0.76 ps more at SS (an output port),
+with the same slews on all 106 pins above 250 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints (FF)
+     - Count
+     - Session minus sign-off, mean
+     - Most
+   * - macro inputs
+     - 1,289
+     - 0.00 ps
+     - 0.00 ps
+   * - flop D
+     - 16,093
+     - 0.01 ps
+     - 0.97 ps
+   * - flop SI
+     - 16,120
+     - 0.00 ps
+     - 0.00 ps
+   * - clock-gate enables
+     - 112
+     - 0.03 ps
+     - 0.97 ps
+   * - output ports
+     - 104
+     - -0.40 ps
+     - -0.12 ps
+
+The route ECO's hold margin is therefore 6 ps: 1 ps for the session and
+5 ps for what a block's hold loses when a top times it flat, which the
+sign-off tool's closing notes put at 4 to 6 ps. Until ``r9-release`` it used
+the global-route margin of 10 ps, which has to cover the estimates' loss;
+there it spent 313 of its 314 hold buffers on endpoints that already had
+0.9 to 10 ps, and its worst endpoint stopped at 6.67 ps. The slew and load
+margins are 5 % each, for the wires of the nets that the stage changes,
+which the session times without parasitics.
+
+The same stage takes back hold buffers that the tree and global-route
+repairs placed on estimates. A buffer goes when the worst hold path
+through it keeps at least the buffer's own SS delay plus 15 ps, in the
+functional mode as the session stands after the earlier removals and in
+the shift mode as the shift session found it. It goes largest slack first,
+one per chain of hold buffers (the shift mode is not timed again in the
+stage), at most 150, and only where its driver has at least 30 ps of setup
+slack, since the driver takes the buffer's loads. The merged net is routed
+again. Each removal is written to ``eco_recovered_buffers.txt`` with its
+slacks and delay. A slew-breaking net's driver takes its SLVT twin, which
+has the same footprint, before ``repair_design`` buffers what remains.
 
 Hand-off views
 ==============

@@ -588,6 +588,25 @@ proc compare {} {
 }
 
 # Sessions of one thread each, at most four at a time, then the tables
+proc run_sides {sides} {
+  global drift_dir
+  set jobs {}
+  foreach corner {FF SS} {
+    foreach side $sides {
+      set log $drift_dir/${corner}_$side.log
+      set command "DRIFT_STAGE=$side DRIFT_CORNER=$corner openroad -no_init -threads 1 -exit $::drift_script > $log 2>&1"
+      lappend jobs [list $log [open "|[list sh -c $command]" r]]
+    }
+  }
+  foreach job $jobs {
+    lassign $job log channel
+    if {[catch {close $channel} message]} {
+      error "session failed, see $log: $message"
+    }
+  }
+}
+set drift_script [file normalize [info script]]
+
 switch -- $stage {
   placement -
   estimate -
@@ -602,38 +621,12 @@ switch -- $stage {
     compare
   }
   route {
-    set jobs {}
-    foreach corner {FF SS} {
-      foreach side {session extracted} {
-        set log $drift_dir/${corner}_$side.log
-        set command "DRIFT_STAGE=$side DRIFT_CORNER=$corner openroad -no_init -threads 1 -exit [file normalize [info script]] > $log 2>&1"
-        lappend jobs [list $log [open "|[list sh -c $command]" r]]
-      }
-    }
-    foreach job $jobs {
-      lassign $job log channel
-      if {[catch {close $channel} message]} {
-        error "session failed, see $log: $message"
-      }
-    }
+    run_sides {session extracted}
     compare_route
   }
   all {
     foreach sides {{estimate extracted} {placement}} {
-      set jobs {}
-      foreach corner {FF SS} {
-        foreach side $sides {
-          set log $drift_dir/${corner}_$side.log
-          set command "DRIFT_STAGE=$side DRIFT_CORNER=$corner openroad -no_init -threads 1 -exit [file normalize [info script]] > $log 2>&1"
-          lappend jobs [list $log [open "|[list sh -c $command]" r]]
-        }
-      }
-      foreach job $jobs {
-        lassign $job log channel
-        if {[catch {close $channel} message]} {
-          error "session failed, see $log: $message"
-        }
-      }
+      run_sides $sides
     }
     compare
   }
