@@ -135,7 +135,7 @@ The block's share of the supply budget is a static drop of 3 % per rail
 (21 mV of the typical corner's 0.7 V), counted from the M9 pins down to the
 cell rails. The drop in the SoC's grid that feeds these pins adds to it, so
 the SoC's own share must leave room for the block's full 3 %. On run
-``r6-release`` sign-off's power figure was 70.7 mW, which is about 101 mA
+``r10-release`` sign-off's power figure was 70.7 mW, which is about 101 mA
 per rail, and its static IR check passed with a worst drop of 0.86 %
 (6.0 mV). Run ``grid-study`` measured the
 present grid at 0.83 % on VDD (5.8 mV) and 0.78 % on VSS (5.5 mV), worst at
@@ -211,8 +211,8 @@ Each crossing path is bounded by ``set_max_delay -ignore_clock_latency
 There is no clock group and no setup false path between the clocks. The
 SoC's constraints must keep these bounds, which the SDC views carry.
 
-The clock trees are inside the block. On run ``r6-release`` at SS, on the
-extracted database, ``core_clk`` reached its sinks after 421.4 to 557.2 ps
+The clock trees are inside the block. On run ``r10-release`` at SS, on the
+extracted database, ``core_clk`` reached its sinks after 421.4 to 557.1 ps
 (macro clock pins 452.2 to 547.0 ps) with 135.7 ps of skew, and
 ``fabric_clk`` after 111.4 to 130.4 ps with 19.0 ps of skew. The core clock misses the
 project's working bounds of 60 ps skew and 400 ps insertion, as
@@ -269,10 +269,14 @@ and every port loaded with 5 fF. Minimum delays are 0.
 "Bounded by" is a ``set_max_delay -ignore_clock_latency`` of that many ps
 with the hold check removed, for a port that carries no traffic in the mode.
 
-On run ``r6-release`` setup is met in both modes at every corner, with
-+13.2 ps at SS in functional mode and +196.8 ps in shift mode, hold is met
-everywhere (+7.9 ps at FF), and no pin is over the slew limit, in both
-revisions.
+On run ``r10-release`` setup is met in both modes at every corner, with
++13.2 ps at SS in functional mode and +197.0 ps in shift mode, hold is met
+everywhere (+6.0 ps at FF, +13.1 ps at SS), and no pin is over the slew
+limit, in both revisions. The block's last hold repair works to a 6 ps
+margin at FF, of which 5 ps are for the hold that a block loses when a top
+times it flat (4 to 6 ps in the sign-off tool's closing notes): a flat
+timing of the SoC with this block's netlist and SPEF should find its
+internal hold met, with about 1 ps to spare where it loses 5 ps.
 
 Scan and test mode
 ==================
@@ -400,10 +404,10 @@ against the input port's path to its first register, and the
 clock-to-output of each output against the register-to-port path.
 ``make views-check`` makes this comparison, with the SDC's derates set
 aside on both sides as ``write_timing_model`` sets them aside, and fails on
-a difference over 5 ps. On run ``r6-release`` every input arc of the base's views equalled the
-flat figure at SS and FF and the clock-to-output arcs came within 0.38 ps.
+a difference over 5 ps. On run ``r10-release`` every input arc of the base's views equalled the
+flat figure at SS and FF and the clock-to-output arcs came within 0.30 ps.
 Against flat timing with the 5 % derates, the models are up to 50.0 ps
-optimistic at SS (``scan_out[13]``; 34.3 ps on the data ports), so the SoC should derate the block's arcs as it derates
+optimistic at SS (``scan_out[13]``; 41.5 ps on the data ports, at ``coef_tready``), so the SoC should derate the block's arcs as it derates
 its own cells. A model carries only the latest clock-to-output of each
 output, so hold checks at the SoC against these outputs are optimistic by
 the spread between the earliest and latest path (up to about 400 ps on
@@ -472,25 +476,27 @@ and CLIPPED shows why. Both revisions count clipped blocks in CLIPPED.
 The ECO stage puts the new flop on a leaf of the input unit's clock branch
 and at the end of the core chain whose last flop lies nearest. Where that
 last flop hangs on another clock leaf, the shift path gets a hold buffer.
-In run ``r6-release`` on that run's finished base, the stage added 9
+In run ``r10-release`` on that run's finished base, the stage added 9
 cells (seven gates, the flop and the buffer), removed one dead gate, moved
-none and routed 21 nets. The new flop joined the end of chain 13. After
-extraction the revision's worst setup and hold equal the base's in both
-modes (+13.2 ps setup at SS, +7.9 ps hold at FF), and the accumulator
-macros' write enables keep 366.7 ps of setup slack at SS on the base.
+none and routed 21 nets (30 with the held neighbours that its check
+released). The new flop joined the end of chain 13. After extraction the
+revision's worst setup and hold equal the base's in both modes (+13.2 ps
+setup at SS, +6.0 ps hold at FF), and the accumulator macros' write
+enables keep 366.9 ps of setup slack at SS on the base; the clip-drop
+revision's registered block-accept bit (``buffer_accept_q``) has 376.4 ps.
 
 What has been run
 =================
 
-Both revisions are signed off at commit 0eaa0d1 (run ``r9-release``):
-SIGNOFF PASS on ``chakwal_dea`` and ``chakwal_dea_eco``, with timing, slew,
-IR drop, power, LVS, equivalence, the router's markers and the deck's
-windows passing on each. The views of both revisions were written from
-their routed databases in that run's build folder and read back (Liberty
-within 0.38 ps of the block's own timing at the same corner). Two of the
-project's own checks miss their bounds inside the block, as
-``signoff/pending`` lists: the core clock tree (skew 135.8 ps, insertion up
-to 557.2 ps at SS) and the routed utilisation (0.541 against 0.52 to
-0.54). Neither changes the ports, pins, outline or timing views given
-here; the clock insertion is in the Liberty views' clock-to-output and
-setup figures. Release 1.0 is not yet made (the README says why).
+Release 1.0 is commit c2ccd79 (run ``r10-release``, one ``make
+signoff``): SIGNOFF PASS on ``chakwal_dea`` and ``chakwal_dea_eco``, with
+timing, slew, IR drop, power, LVS, equivalence, the router's markers and
+the deck's windows passing on each. The views of both revisions were
+written from their routed databases in that run and read back (Liberty
+within 0.38 ps of the block's own timing at the same corner). One of the
+project's own checks misses its bounds inside the block, as
+``signoff/pending`` lists after three attempts: the core clock tree (skew
+135.7 ps, insertion up to 557.1 ps at SS). It changes none of the ports,
+pins, outline or timing views given here; the clock insertion is in the
+Liberty views' clock-to-output and setup figures. The routed utilisation
+is 0.540 on both revisions, within its band.

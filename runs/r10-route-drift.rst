@@ -79,3 +79,13 @@ added one slew buffer and five hold buffers, and left 163 nets to route
 against 684. Its session then read FF hold +2.3 ps and SS setup +13.2 ps,
 with no slew or load misses. The run that carries the change is
 ``r10-release``.
+
+Repeated on r10-release
+=======================
+
+The same stage (``DRIFT_STAGE=route``, at commit 8d4d996, whose only change
+to the script is that the route and all stages launch their sessions
+through one procedure) ran on r10-release's finished block and its sign-off
+parasitics: at most 0.97 ps at FF (the same fabric-clock register,
+``u_registers/config_q[9]_reg/D``) and 0.76 ps at SS (an output port), the
+same slews on the 693 pins above 250 ps, and all 33,718 endpoints matched.

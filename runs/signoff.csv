@@ -1,29 +1,29 @@
 name,figure,value
 chakwal_dea,bench_estimate_cycles,33753
-chakwal_dea,cell_area_um2,20367
-chakwal_dea,core_area_um2,66070
+chakwal_dea,cell_area_um2,20327.8
+chakwal_dea,core_area_um2,66069.6
 chakwal_dea,die_area_um2,68309
 chakwal_dea,excepted_endpoints,4400
 chakwal_dea,exceptions,24
-chakwal_dea,hold_slack_ns,0.007922
+chakwal_dea,hold_slack_ns,0.006032
 chakwal_dea,max_delays_ns,11.0173
 chakwal_dea,period_ns,1.01725
-chakwal_dea,power_mw,70.7498
-chakwal_dea,setup_slack_ns,0.013221
+chakwal_dea,power_mw,70.7397
+chakwal_dea,setup_slack_ns,0.013238
 chakwal_dea,synth_cells,134249
 chakwal_dea,timed_endpoints,67605
-chakwal_dea,wire_length_um,723335
+chakwal_dea,wire_length_um,722867
 chakwal_dea_eco,bench_estimate_cycles,33753
-chakwal_dea_eco,cell_area_um2,20368
-chakwal_dea_eco,core_area_um2,66070
+chakwal_dea_eco,cell_area_um2,20328.7
+chakwal_dea_eco,core_area_um2,66069.6
 chakwal_dea_eco,die_area_um2,68309
 chakwal_dea_eco,excepted_endpoints,4400
 chakwal_dea_eco,exceptions,24
-chakwal_dea_eco,hold_slack_ns,0.007924
+chakwal_dea_eco,hold_slack_ns,0.006034
 chakwal_dea_eco,max_delays_ns,11.0173
 chakwal_dea_eco,period_ns,1.01725
-chakwal_dea_eco,power_mw,70.7505
-chakwal_dea_eco,setup_slack_ns,0.013221
+chakwal_dea_eco,power_mw,70.7403
+chakwal_dea_eco,setup_slack_ns,0.013238
 chakwal_dea_eco,synth_cells,134425
 chakwal_dea_eco,timed_endpoints,67609
-chakwal_dea_eco,wire_length_um,723911
+chakwal_dea_eco,wire_length_um,723444
