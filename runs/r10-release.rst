@@ -24,6 +24,38 @@ revisions. The run took 06:01 to 09:03; ``make signoff`` exits 1 because
 of the two clock-tree parts, as it should. This is release 1.0
 (commit c2ccd79).
 
+Utilisation, before and after
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r9-release
+     - r10-release
+   * - Routed utilisation of the rows (``make vt-share``), base
+     - 0.541 (20,580.3 um2), FAIL
+     - 0.540 (20,541.3 um2), PASS
+   * - The same, clip-drop revision
+     - 0.541 (20,581.2 um2), FAIL
+     - 0.540 (20,542.2 um2), PASS
+   * - Route ECO: cells added / removed
+     - 346 / 0
+     - 29 / 150
+   * - Route ECO: hold margin, hold buffers added
+     - 10 ps, 314
+     - 6 ps, 28
+   * - Route ECO: nets routed, held-route attempts
+     - 684, 18 (over two sessions)
+     - 209, 5
+   * - Sign-off hold at FF / setup at SS
+     - +7.9 / +13.2 ps
+     - +6.0 / +13.2 ps
+
+The cells before the route ECO (``8_droute.odb``, unchanged between the
+two runs) covered 20,549.7 um2, 0.53997 of the rows; the route ECO of
+r9-release added 30.6 um2 and that of r10-release took 8.5 um2 away.
+
 Base route ECO (commit c2ccd79)
 ===============================
 
