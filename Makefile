@@ -25,7 +25,7 @@ PLACE_SCRIPT ?= flow/place.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan scan place stitch tree cts groute droute route-eco final gds layout picture stamps FORCE \
+.PHONY: synth floorplan scan place stitch tree cts groute droute route-eco vt-recovery vt-recovery-bad final gds layout picture stamps FORCE \
   flow-ci check-constraints check-floorplan check-floorplan-bad clean-flow
 
 # Content stamps
@@ -114,6 +114,7 @@ cts: $(FLOW_DIR)/6_cts.odb
 groute: $(FLOW_DIR)/7_groute.odb
 droute: $(FLOW_DIR)/8_droute.odb
 route-eco: $(FLOW_DIR)/8_eco.odb
+vt-recovery: $(FLOW_DIR)/8_vt.odb
 final: $(FLOW_DIR)/9_final.odb
 gds: $(FLOW_DIR)/9_final.gds
 layout: gds
@@ -166,7 +167,7 @@ $(FLOW_DIR)/8_droute.odb: $(call stage,8_droute.odb,7_groute.odb,flow/droute.tcl
 # Repairs on the routed database, one session for each word of
 # ROUTE_ECO_MODES in turn, named to the script by ECO_MODE
 ROUTE_ECO_MODES ?= shift func route
-$(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl flow/held_route.py flow/extract.tcl $(TIMING_INPUTS),ROUTE_ECO_MODES)
+$(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl flow/eco_session.tcl flow/held_route.py flow/extract.tcl $(TIMING_INPUTS),ROUTE_ECO_MODES)
 	$(route_memory)
 	for mode in $(ROUTE_ECO_MODES); do \
 	  ECO_MODE=$$mode ECO_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD_ROUTE) flow/route_eco.tcl \
@@ -174,12 +175,32 @@ $(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl fl
 	done
 	$(call stamp,8_eco.odb)
 
-# The routed stage that the finishing stage takes, 8_eco or 8_droute.
+# Threshold-voltage recovery: a functional session gives cells with setup
+# slack to spare their RVT twins, then a scan-mode session checks the
+# swapped flops' own hold (flow/vt_recovery.tcl). No wire moves.
+$(FLOW_DIR)/8_vt.odb: $(call stage,8_vt.odb,8_eco.odb,flow/vt_recovery.tcl flow/eco_session.tcl flow/net_names.tcl flow/extract.tcl $(TIMING_INPUTS))
+	for mode in func shift; do \
+	  VT_MODE=$$mode $(TIME) $(OPENROAD) flow/vt_recovery.tcl > $(FLOW_DIR)/logs/8_vt_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/8_vt_$$mode.log; exit 1; }; \
+	done
+	$(call stamp,8_vt.odb)
+
+# Bad case: the functional session without its give-backs must stop at its
+# own check, which finds paths under their bars.
+vt-recovery-bad: $(FLOW_DIR)/8_eco.odb
+	mkdir -p $(FLOW_DIR)/tests
+	! VT_MODE=func VT_GIVE_BACK=0 VT_OUTPUT=$(FLOW_DIR)/tests/8_vt_bad.odb \
+	  $(OPENROAD) flow/vt_recovery.tcl > $(FLOW_DIR)/logs/vt_recovery_bad.log 2>&1
+	grep -q "recovery left [0-9]* setup and [0-9]* hold paths under their bars" $(FLOW_DIR)/logs/vt_recovery_bad.log
+	@echo "recovery without give-backs stopped at its own check, as expected"
+
+# The routed stage that the finishing stage takes, 8_vt, 8_eco or 8_droute.
 # The route ECO routes its touched nets with every other net held
-# (flow/held_route.py), so the block is finished from it.
-FINAL_SOURCE ?= 8_eco
+# (flow/held_route.py), and the recovery changes only masters, so the block
+# is finished from the recovery.
+FINAL_SOURCE ?= 8_vt
 export FINAL_SOURCE
-$(FLOW_DIR)/9_final.odb: $(call stage,9_final.odb,$(FINAL_SOURCE).odb,flow/finish.tcl constraints/func.sdc,FINAL_SOURCE)
+$(FLOW_DIR)/9_final.odb: $(call stage,9_final.odb,$(FINAL_SOURCE).odb,flow/finish.tcl flow/eco_session.tcl flow/final_timing.tcl flow/timing_session.tcl constraints/func.sdc,FINAL_SOURCE)
 	$(TIME) $(OPENROAD) flow/finish.tcl > $(FLOW_DIR)/logs/9_final.log 2>&1
 	$(call stamp,9_final.odb)
 
@@ -190,10 +211,12 @@ $(FLOW_DIR)/9_final.gds: $(call stage,9_final.gds,9_final.odb)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 	GDS_ALLOW_EMPTY='fake.*' $(TIME) klayout -zz -rd design_name=chakwal_dea -rd in_def=$(FLOW_DIR)/9_final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/9_gds.log 2>&1 \

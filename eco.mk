@@ -159,7 +159,7 @@ ECO_BASE_INPUTS = $(ECO_BASE_DIR)/stamps/9_final.odb $(ECO_BASE_DIR)/scan_chains
 # The first line runs under make -n too, so that a dry run without the
 # base's routed block fails here rather than listing commands that can't run.
 $(FLOW_DIR)/8_eco_placed.odb $(ECO_CHAINS) &: \
-  $(call stage,8_eco_placed.odb,1_synth.v,flow/eco_clip.tcl $(ECO_BASE_INPUTS),ECO_BASE_DIR ECO_REGISTERS)
+  $(call stage,8_eco_placed.odb,1_synth.v,flow/eco_clip.tcl flow/eco_session.tcl $(ECO_BASE_INPUTS),ECO_BASE_DIR ECO_REGISTERS)
 	+@[ -f $(ECO_BASE_DB) ] || { echo "no base database $(ECO_BASE_DB): the ECO starts from the base's routed block"; exit 1; }
 	mkdir -p $(FLOW_DIR)/logs
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_NETLIST=$(FLOW_DIR)/1_synth.v $(if $(ECO_REGISTERS),ECO_REGISTERS="$(ECO_REGISTERS)") \
@@ -204,10 +204,12 @@ $(FLOW_DIR)/9_eco.gds: $(call stage,9_eco.gds,9_eco.odb)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --reference-dir $(FLOW_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 	GDS_ALLOW_EMPTY='fake.*' $(TIME) klayout -zz -rd design_name=chakwal_dea -rd in_def=$(FLOW_DIR)/9_eco.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/9_eco_gds.log 2>&1 \

@@ -41,7 +41,7 @@ SLVT_MAX_PCT ?= 28
 UTILISATION_MIN ?= 0.52
 UTILISATION_MAX ?= 0.54
 
-.PHONY: views clock-tree clock-levels hold-buffers vt-share clock-tree-bad vt-share-bad spef-unrouted-bad
+.PHONY: views clock-tree clock-levels hold-buffers power-shares worst-paths vt-share clock-tree-bad vt-share-bad spef-unrouted-bad
 
 views: $(VIEWS)
 
@@ -137,6 +137,27 @@ hold-buffers:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/hold_buffers.tcl > $(FLOW_DIR)/logs/hold_buffers.log 2>&1 \
 	  || (tail -3 $(FLOW_DIR)/logs/hold_buffers.log; exit 1)
 	sed -n '/^hold buffers in/,$$p' $(FLOW_DIR)/logs/hold_buffers.log
+
+# Power by class of cell from a sign-off run's per-instance table, a report
+POWER_TABLE ?= build/signoff/full/power/instances.tsv
+power-shares:
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	CHECK_DB=$(CHECK_DB) POWER_TABLE=$(POWER_TABLE) POWER_OUT=$(FLOW_DIR)/reports/power_shares.txt \
+	  $(OPENROAD) scripts/power_shares.tcl > $(FLOW_DIR)/logs/power_shares.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/power_shares.log; exit 1; }
+	cat $(FLOW_DIR)/reports/power_shares.txt
+
+# The ten worst setup paths of each mode at SS, with their launch and capture
+# clock delays, a report
+worst-paths:
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	for mode in func shift; do \
+	  CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=SS CHECK_MODE=$$mode \
+	    CHECK_OUT=$(FLOW_DIR)/reports/worst_paths_$${mode}_SS.txt \
+	    $(OPENROAD) scripts/worst_paths.tcl > $(FLOW_DIR)/logs/worst_paths_$$mode.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/logs/worst_paths_$$mode.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/worst_paths_$${mode}_SS.txt; \
+	done
 
 vt-share:
 	mkdir -p $(FLOW_DIR)/logs

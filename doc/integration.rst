@@ -33,15 +33,27 @@ keeps the base's.
    :header-rows: 1
 
    * - Quantity
-     - Value (run ``r3-closure``)
+     - Release 1.1 (run ``r11-route``)
+     - Release 1.0 (run ``r3-closure``)
    * - die bounding box
+     - 263.52 x 263.52 um, 69,443 um²
      - 261.36 x 261.36 um, 68,309 um²
    * - notch
+     - 105.408 x 118.8 um, from (0, 0) to (105.408, 118.8)
      - 104.544 x 116.64 um, from (0, 0) to (104.544, 116.64)
    * - die area of the L
+     - 56,920 um²
      - 56,115 um²
    * - core
      - the L inset by 2.16 um on every edge, notch edges included
+     - the same
+
+Release 1.1's outline is derived from its own netlist (17,727 um² of cells
+after synthesis, 0.8 % more than release 1.0's) with release 1.0's growth
+of 1.161, and its die stays under the specification's goal of 70,586 um².
+The growth measured on ``r11-route`` is 1.143 (20,257 um² of cells
+routed), and the routed utilisation 0.522, inside the specification's band
+of 52 to 54 %, so the outline was not derived again.
 
 The block's database carries a placement blockage and routing obstructions
 on M1 to M9 over the notch. In the LEF abstract the macro's SIZE is the
@@ -343,16 +355,20 @@ and each script writes its log under ``logs/`` in the build folder.
      - Contents
    * - ``chakwal_dea.gds``
      - ``make gds`` (``make eco-gds``), copied
-     - the layout, merged in KLayout from the DEF with the platform's LVT
-       and SLVT cell layouts. The SRAM macros have no layout in the kit, so
-       their cells are empty
+     - the layout, merged in KLayout from the DEF with the platform's LVT,
+       RVT and SLVT cell layouts. The SRAM macros have no layout in the kit,
+       so their cells are empty
    * - ``chakwal_dea.lef``
      - ``flow/views.tcl``
      - the abstract from ``write_abstract_lef -bloat_occupied_layers``,
        with each full-box obstruction cut back to the L
    * - ``chakwal_dea.v``
      - ``flow/views.tcl``
-     - netlist for timing, without supply pins, taps, fillers and decaps
+     - netlist for timing, without supply pins, taps, fillers and decaps.
+       Its cells are of three flavours: LVT, RVT (from the
+       threshold-voltage recovery, the physical document's section of that
+       name) and SLVT, so a flat timing at the SoC reads the platform's
+       Liberty files of all three
    * - ``chakwal_dea_power.v``
      - ``flow/views.tcl``
      - netlist for LVS, with supply pins and every cell

@@ -609,6 +609,16 @@ names the levels by the cells it finds: the chain of single buffers from
 the port (the trunk), the gates' clock pins, the gates' outputs, the
 leaf drivers' inputs and the sinks.
 
+On the first routed run of the plan (``r11-route``, extracted, SS) the
+tree came out at 56.9 ps of skew and 393.4 ps of insertion (35.3 and
+249.6 ps at FF), within the bounds, against the budgets: trunk 50.0 ps
+(80), branches 230.4 ps (200), gates 26.7 ps (30), leaves 59.5 ps (60),
+and the flops' mean arrival 366.6 ps against the sum of 370. The fork lies
+nearer the port than planned and the branches take what the trunk leaves.
+Its 2,240 cells take 4.41 mW on sign-off's workload, a third of the cells'
+power, and the cells' power is over the sign-off configuration's goal
+(run record and ``signoff/pending``).
+
 Flow
 ----
 
@@ -858,6 +868,11 @@ fifteenth attempt's check was clean, and so was the check over all 30
 nets that the stage had routed, about an hour after the held route
 started, every attempt cut to 20.5 % of the block or less.
 
+``flow/vt_recovery.tcl`` then gives cells with setup slack to spare their
+RVT twins (section Repair margins, Threshold-voltage recovery). It changes
+masters only, so the routing stands, and ``flow/finish.tcl`` finishes the
+block from its database (``8_vt.odb``).
+
 ``flow/finish.tcl`` places LVT and SLVT filler
 and decap, writes the final database, the DEF and the netlist and reports
 timing on OpenRCX parasitics, with the block-accept path to the
@@ -1088,6 +1103,58 @@ slack, since the driver takes the buffer's loads. The merged net is routed
 again. Each removal is written to ``eco_recovered_buffers.txt`` with its
 slacks and delay. A slew-breaking net's driver takes its SLVT twin, which
 has the same footprint, before ``repair_design`` buffers what remains.
+
+Threshold-voltage recovery
+--------------------------
+
+Synthesis maps to LVT, and the repairs add LVT and SLVT, so release 1.0
+placed no RVT cell although the requirements cap only the SLVT share. An
+RVT cell leaks far less than its LVT twin and is slower, which costs setup
+slack and gives hold slack. ``flow/vt_recovery.tcl`` gives cells with setup
+slack to spare their RVT twins on the routed database, after the route ECO.
+The ASAP7 LEFs of the two flavours differ only in the threshold implant
+layers of each cell's obstructions, so a twin has the same footprint and
+pins, no wire moves, and the swap needs a new stream but no new routing.
+
+The step runs two sessions on the route ECO's database, extracted once,
+with both corners loaded as in the route ECO (section Route stage).
+
+* Functional mode. Every LVT cell outside the clock network (everything
+  from a clock port down to the register and macro clock pins, clock gates
+  included, since the tree was balanced with those cells) is a candidate.
+  In rounds, every candidate whose worst path, at either corner, has at
+  least the setup bar plus the round's guard (150, 80, 40, 20 and 10 ps)
+  takes its twin. After each round the twins on every path that now ends
+  under the setup bar are given back, with the twins of the drivers of
+  those paths' other inputs, whose slew the path's cells see, until no such
+  path holds a twin (the round's own twins first, those of earlier rounds
+  only where a path holds none of the round's); then a path that ends under the hold bar gives back
+  its capturing flop's twin (its data cells' twins only lengthen it). A
+  cell given back stays LVT. The step stops with an error if a path is left
+  more than 0.5 ps under either bar.
+* Scan mode. A swapped flop whose own hold check at its data, scan or
+  enable input, at either corner, has less than the hold margin gives its
+  twin back. The scan inputs are timed only in this mode.
+
+The setup bar is 20 ps at SS, or the slack before the step where that is
+less. The requirements hold release 1.1 to release 1.0's signed-off
++13.2 ps at SS. The route ECO's session comes within 0.76 ps of sign-off
+at SS (section Route stage), which gives 1 ps, and a top that times the
+block flat loses a few ps more; the sign-off tool's closing notes give 4
+to 6 ps for hold and nothing for setup, so 5 ps is taken for setup as
+well. That sums to 19.2 ps, rounded up to 20 ps. The hold bar is the
+route ECO's hold margin of 6 ps, or the slack before the step where that
+is less.
+
+A swapped data cell only lengthens its paths, so hold gains, but an RVT
+flop's own hold constraint is higher than its LVT twin's: up to 16.2 ps at
+FF and 29.9 ps at SS (the worst entry of the SEQ tables for each pin of the
+flops in use, DFFHQN, SDFH and the reset synchronisers' DFFASRHQN). A
+swapped flop can therefore lose hold at its own inputs, which the
+functional session's hold bar and the scan-mode session catch. The
+recovery writes ``reports/vt_recovery.txt`` (each round's swaps and give-
+backs and the slacks before and after) and ``reports/vt_swapped.tsv``
+(every cell that kept its twin).
 
 Hand-off views
 ==============

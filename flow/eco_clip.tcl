@@ -154,9 +154,15 @@ foreach inst [array names eco_master] {
 }
 set lost_registers {}
 set base_gate_count 0
+set base_gate_copies 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
+  # The tree stage's copies of large gates (flow/clock_structure.tcl) and
+  # the clones that timing repair made of a gate are the base's own; the
+  # patched netlist has each gate once.
+  if {[string match ICG* $master] && [regexp {_copy[0-9]+$|^clone_[0-9]+_} [$inst getName]]} {
+    incr base_gate_copies
+  } elseif {[string match ICG* $master]} {
     incr base_gate_count
   }
   if {![is_register $master]} continue
@@ -165,8 +171,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$eco_gate_count != $base_gate_count} {
-  error "$eco_gate_count clock gates in the patched netlist, $base_gate_count in the base"
+  error "$eco_gate_count clock gates in the patched netlist, $base_gate_count in the base (and $base_gate_copies copies)"
 }
+note "clock gates: $eco_gate_count in both, and $base_gate_copies copies in the base"
 foreach name $new_registers {
   if {$name ni $eco_registers} {
     error "register $name is new in the patched netlist but not among the changed registers"
@@ -969,6 +976,9 @@ if {[$db findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
   read_lef $slvt_lef
 }
 read_corners
+# The base's RVT cells, from its threshold-voltage recovery
+source [file join [file dirname [info script]] eco_session.tcl]
+read_database_flavours
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl

@@ -3,11 +3,14 @@ source [file join [file dirname [info script]] settings.tcl]
 source_settings finish
 
 # The Makefile names the routed stage to finish (FINAL_SOURCE).
-set source_stage 8_repair
+set source_stage 8_vt
 if {[info exists ::env(FINAL_SOURCE)]} {
   set source_stage $::env(FINAL_SOURCE)
 }
 open_stage $flow_dir/$source_stage.odb
+# The threshold-voltage recovery's RVT cells
+source [file join [file dirname [info script]] eco_session.tcl]
+read_database_flavours
 set block [ord::get_db_block]
 set_thread_count 4
 
@@ -29,21 +32,22 @@ write_verilog -remove_cells [list {*}$fill_cells TAPCELL_ASAP7_75t_L] $flow_dir/
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/9_final.spef
-# The platform has one set of extraction rules, so both corners read the same
-# SPEF, each into parasitics of its own. Read once for both corners, it gave
-# FF hold 5.9 ps below sign-off's, which times one corner a session.
-foreach corner {SS FF} {
-  read_spef -corner $corner $flow_dir/9_final.spef
-}
-report_corners final
 
-# Block-accept path, which the clip-drop revision lengthens
-set accept_regs [get_cells {u_accumulator/accept_q_reg u_sequencer/accept_q_reg u_sequencer/buffer_accept_q_reg u_sequencer/front_accept_q_reg}]
-set write_enables [get_pins u_accumulator/u_acc_ram*/u_macro/we_in]
-if {[llength $accept_regs] != 4 || [llength $write_enables] != 4} {
-  error "block-accept path: [llength $accept_regs] registers and [llength $write_enables] write enables found"
+# One corner a session, as sign-off times them. Read once a corner in a
+# session with both corners loaded, the SPEF still gave FF hold 2.8 ps above
+# sign-off's on r11-route (+9.1 against +6.3 ps, on two RVT flops' scan
+# inputs), and read once for both it gave 5.9 ps below.
+set timing_lines {}
+foreach corner {SS FF} {
+  set ::env(FINAL_CORNER) $corner
+  if {[catch {exec openroad -no_init -threads 4 -exit [file join [file dirname [info script]] final_timing.tcl] \
+                >@ stdout 2>@ stderr} message]} {
+    error "final timing at $corner failed: $message"
+  }
+  set channel [open $report_dir/final_timing_$corner.txt]
+  lappend timing_lines [string trim [read $channel]]
+  close $channel
 }
-set accept_report $report_dir/final_accept.txt
-report_checks -path_delay max -corner SS -to $write_enables -endpoint_path_count 4 -group_path_count 4 -digits 1 > $accept_report
-report_checks -path_delay max -corner SS -to $accept_regs -endpoint_path_count 4 -group_path_count 4 -digits 1 >> $accept_report
-report_checks -path_delay max -corner SS -from $accept_regs -endpoint_path_count 4 -group_path_count 4 -digits 1 >> $accept_report
+set channel [open $report_dir/final_timing.txt w]
+puts $channel [join $timing_lines \n]
+close $channel

@@ -235,6 +235,9 @@ def check_phase():
                 if not os.path.exists(strip_report):
                     fail(f"{label}: strip {number} wrote no report")
                 text = open(strip_report).read()
+                # The strip's bounds, for a study of markers at its edges
+                out.write(f"# strip {number}: ({x1 / unit:.3f} {bottom / unit:.3f}) - "
+                          f"({x2 / unit:.3f} {top / unit:.3f}) um\n")
                 out.write(text)
                 found = MARKER.findall(text)
                 if len(found) != text.count("violation type:"):
@@ -392,8 +395,12 @@ if not touched:
 def_file = os.path.join(work_dir, "input.def")
 odb.write_def(real_block, def_file)
 
-# Scratch database: the flow's LEFs in the flow's order, then the DEF
+# Scratch database: the flow's LEFs in the flow's order, then the DEF. The
+# RVT cells come from the threshold-voltage recovery, so only a database
+# finished after it (the clip-drop revision's) holds them.
 lefs = [tcl("set tech_lef"), tcl("set cell_lef"), tcl("set slvt_lef")]
+if any(inst.getMaster().getName().endswith("_ASAP7_75t_R") for inst in real_block.getInsts()):
+    lefs.append(os.path.join(tcl("set platform"), "lef", "asap7sc7p5t_28_R_1x_220121a.lef"))
 lefs += tcl("set macro_lef").split()
 for lef in lefs:
     tech.readLef(lef)

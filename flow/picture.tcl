@@ -29,3 +29,17 @@ gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 save_image -area $area -width 1000 $report_dir/${name}_wires.png
+
+# Clock nets alone over the cells: every net from a clock port down to the
+# register and macro clock pins, marked as clock nets in this session only
+source [file join [file dirname [info script]] clock_network.tcl]
+set block [ord::get_db_block]
+set clock_nets [dict get [clock_network] nets]
+dict for {net_name -} $clock_nets {
+  [$block findNet $net_name] setSigType CLOCK
+}
+puts "clock nets drawn: [dict size $clock_nets]"
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+save_image -area $area -width 1000 $report_dir/${name}_clock.png

@@ -57,9 +57,10 @@ def scan_flops(netlist):
     return sorted(names)
 
 
-# Platform models carry the RVT names. The netlist is LVT with some SLVT,
-# whose function is the same, so the models are renamed into the work folder,
-# the SLVT copy without the primitives that the LVT copy declares. Flops also get a
+# Platform models carry the RVT names. The netlist is LVT with some SLVT and,
+# after the threshold-voltage recovery, RVT, whose function is the same, so
+# the models are renamed into the work folder, the RVT and SLVT copies
+# without the primitives that the LVT copy declares. Flops also get a
 # 10 ps clock-to-output delay: the placed netlist has no clock tree yet, and in
 # a zero-delay simulation a flop behind a clock gate would take the new value
 # of the flop before it.
@@ -69,13 +70,13 @@ def cell_models(work):
     if len(files) < 5:
         raise Failure(f"platform cell models not found in {source}")
     models = []
-    for flavour, suffix in (("LVT", "L"), ("SLVT", "SL")):
+    for flavour, suffix in (("LVT", "L"), ("RVT", "R"), ("SLVT", "SL")):
         for path in files:
             target = work / "cells" / path.name.replace("_RVT_", f"_{flavour}_")
             target.parent.mkdir(parents=True, exist_ok=True)
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", path.read_text())
             text = text.replace("buf (QN, int_fwire_IQN);", "assign #0.01 QN = int_fwire_IQN;")
-            if flavour == "SLVT":
+            if flavour != "LVT":
                 text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
             target.write_text(text)
             models.append(target)
