@@ -232,7 +232,8 @@ worked through by the reviewer and have no run of their own yet.
        on the same enable, one for each cluster of at most 120 flops,
        placed at the cluster's centre.
      - tree study ``r11-clock-study``; ``make clock-levels`` on the
-       routed block
+       routed block of ``r11-route``: gates 26.7 ps and leaves 59.5 ps at
+       SS
    * - C2
      - The branches from the fork to the farthest gates (about 230 um) take
        at least 117 ps on a repeated M5 line, over the plan's 110 ps.
@@ -255,7 +256,8 @@ worked through by the reviewer and have no run of their own yet.
      - None in the structure, since one level of gating is what closes
        the tree. The cost is measured in the power comparison of release
        1.0 and 1.1.
-     - power comparison of the release run (not run yet)
+     - ``r11-route``: the clock network takes 4.41 mW of the cells'
+       12.57 mW; the comparison with release 1.0 by class is not run yet
    * - C5
      - The two macro-group gates are ICGx1 cells, each with 100 to 140 fF
        of macro pins and wire behind it, which would give 560 to 730 ps if
@@ -273,7 +275,8 @@ worked through by the reviewer and have no run of their own yet.
      - Open. The macro pins are not yet led ahead of their drivers; the
        hold buffers at the macro inputs are counted by class in the run
        record.
-     - hold buffer count by class (not run yet)
+     - ``make hold-buffers`` in ``r11-route``: 5,014 of the 7,713 hold
+       buffers reach macro inputs
    * - C7
      - ``flow/cts.tcl`` took four delay buffers off the root of the
        ungated registers' tree, a count tuned on release 1.0's tree, which
@@ -298,7 +301,8 @@ worked through by the reviewer and have no run of their own yet.
      - minor
      - The plan states the rule: new flops of the ECO go on an ungated leaf
        of their unit with the enable on D.
-     - clip-drop revision's build (not run yet)
+     - clip-drop revision's build in ``r11-route``: the new flop went on
+       a leaf of ``core_clk`` 14.7 um from its driver, with its enable on D
    * - C10
      - The specification's unit contracts still described a gate per unit,
        and the integration guide's pin table still places ``core_clk`` at

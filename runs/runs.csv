@@ -20,3 +20,4 @@ r10-route-drift,measurement on r9-release's finished block (route ECO session ag
 r10-release,routed and signed off (one make signoff: SIGNOFF PASS on chakwal_dea and chakwal_dea_eco; sign-off figures of chakwal_dea),13.2,0.0,6.0 (func and shift FF),0,0 router markers; 0 deck markers,20328,0.540
 r11-clock-study,clock tree stage on placement estimates (no repair; best tree of the study),not timed,not timed,not timed,not run,not run,not measured,not measured
 r11-groute,global route (release 1.1 work: one-level gating and the new clock structure; flow estimates),0.1,0.0,10.0 (func and shift FF; the margin),0,not run,20267,0.522
+r11-route,routed and signed off (release 1.1 base: SIGNOFF FAIL on goals alone with the cells at 12.57 mW; sign-off figures),19.0,0.0,6.3 (func and shift FF),0,0 router markers; 0 deck markers,20043,0.522
