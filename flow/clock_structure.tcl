@@ -100,7 +100,7 @@ proc buffer_ungated_registers {clock limit cell} {
   set index 0
   foreach group [clock_groups $items $limit] {
     set buffer [odb::dbInst_create $block $master "${clock}_leaf$index"]
-    set net [odb::dbNet_create $block "${clock}_leaf$index"]
+    set net [odb::dbNet_create $block "${clock}_leaf${index}_net"]
     [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
     move_to_net $group $net
@@ -109,6 +109,70 @@ proc buffer_ungated_registers {clock limit cell} {
     incr index
   }
   return $index
+}
+
+# Clock buffer sizing
+# The builder's buffers below a net, each with its depth in buffers and gates
+proc builder_buffers {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+      lappend found [list $inst $depth]
+    }
+    set found [concat $found [builder_buffers [$output getNet] [expr {$depth + 1}]]]
+  }
+  return $found
+}
+
+# The builder drives every level with its largest buffers, so that a leaf
+# buffer of ten flops is a BUFx16f. Working from the leaves up, each of its
+# buffers takes the smallest cell of $steps (pairs of the largest load in fF
+# at SS and the cell) that serves its load, and never a larger one than the
+# builder gave. The steps keep each stage within a few ps of the larger
+# cell's delay at that load, so the tree keeps its balance, and the upper
+# levels see smaller inputs.
+proc size_clock_buffers {clock steps} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  estimate_parasitics -placement
+  set buffers [builder_buffers [[$block findBTerm $clock] getNet] 0]
+  set area [dict create]
+  foreach master [lsort -unique [lmap step [dict values $steps] {set step}]] {
+    dict set area $master [[$db findMaster $master] getWidth]
+  }
+  # A swap drops the estimates of the nets on the cell's pins, so each
+  # level's loads are read from fresh estimates before any of its swaps.
+  set levels [dict create]
+  foreach item $buffers {
+    dict lappend levels [lindex $item 1] [lindex $item 0]
+  }
+  set swapped 0
+  foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+    estimate_parasitics -placement
+    set swaps {}
+    foreach inst [dict get $levels $depth] {
+      set width [[$inst getMaster] getWidth]
+      set load [expr {[[get_nets [[[clock_output $inst] getNet] getName]] capacitance [sta::cmd_scene] max] * 1e15}]
+      foreach {most cell} $steps {
+        if {$load <= $most} {
+          if {[dict get $area $cell] < $width} {
+            lappend swaps $inst $cell
+          }
+          break
+        }
+      }
+    }
+    foreach {inst cell} $swaps {
+      $inst swapMaster [$db findMaster $cell]
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  return $swapped
 }
 
 # Skew trimming
@@ -198,7 +262,7 @@ proc delay_ahead_of {iterm cell} {
   set block [ord::get_db_block]
   set index [incr ::clock_trim_cells]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "clock_trim$index"]
-  set net [odb::dbNet_create $block "clock_trim$index"]
+  set net [odb::dbNet_create $block "clock_trim${index}_net"]
   set source [$iterm getNet]
   $iterm disconnect
   $iterm connect $net

@@ -12,9 +12,10 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Skew trimming on placement estimates
+# Sizing and skew trimming on placement estimates
 set_propagated_clock [get_clocks core_clk]
 unset_timing_derate
+puts "clock buffers sized down: [size_clock_buffers core_clk $clock_size_steps]"
 trim_clock_skew core_clk $clock_skew_window $clock_trim_cell $clock_trim_step
 
 detailed_placement

@@ -7,6 +7,9 @@ set clock_gate_flops_max 120
 # Registers on the clock net itself get a leaf buffer for each group
 set clock_leaf_flops_max 20
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
+# Sizing of the builder's buffers: the largest load in fF at SS that each
+# cell serves, within about 10 ps of a BUFx16f's delay at that load
+set clock_size_steps {8 BUFx4f_ASAP7_75t_L 18 BUFx6f_ASAP7_75t_L 40 BUFx12f_ASAP7_75t_L}
 # Skew trimming: the window below the latest sink that every sink must
 # reach, and the delay cell with its delay at SS ahead of a clock buffer
 set clock_skew_window 40.0
