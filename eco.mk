@@ -26,19 +26,24 @@ ECO_MAKE_VARIABLES = FLOW_DIR=$(ECO_FLOW_DIR) RTL="$(ECO_RTL)" ECO_BASE_DIR=$(EC
 
 # Patched copy of the frozen RTL
 # The patches are written against the repository root (a/rtl/...), hence -p2
-# inside the copy. A hunk that does not match exactly fails the target, and
-# the copy is patched in a scratch folder first so that a failed patch never
-# leaves a half-patched ECO_RTL_DIR behind.
+# inside the copy. A hunk that does not match exactly fails the target. The
+# copy is patched in a scratch folder of its own, so that a failed patch
+# never leaves a half-patched ECO_RTL_DIR behind, and it replaces
+# ECO_RTL_DIR only when its contents differ, so that parts of the sign-off
+# that run side by side never see the folder vanish under them.
 eco-rtl:
-	rm -rf $(ECO_RTL_DIR) $(ECO_RTL_DIR).new
-	mkdir -p $(dir $(ECO_RTL_DIR))
-	cp -r rtl $(ECO_RTL_DIR).new
+	@scratch=$(ECO_RTL_DIR).new.$$$$; \
+	rm -rf $$scratch; mkdir -p $(dir $(ECO_RTL_DIR)); cp -r rtl $$scratch; \
 	for patch_file in $(ECO_PATCHES); do \
 	  echo "applying $$patch_file"; \
-	  patch -p2 -d $(ECO_RTL_DIR).new --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch_file \
-	    || { echo "$$patch_file does not apply to rtl/"; exit 1; }; \
-	done
-	mv $(ECO_RTL_DIR).new $(ECO_RTL_DIR)
+	  patch -p2 -d $$scratch --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch_file \
+	    || { echo "$$patch_file does not apply to rtl/"; rm -rf $$scratch; exit 1; }; \
+	done; \
+	if [ -d $(ECO_RTL_DIR) ] && diff -r -q $$scratch $(ECO_RTL_DIR) > /dev/null; then \
+	  rm -rf $$scratch; echo "$(ECO_RTL_DIR) unchanged"; \
+	else \
+	  rm -rf $(ECO_RTL_DIR); mv $$scratch $(ECO_RTL_DIR); echo "$(ECO_RTL_DIR) written"; \
+	fi
 
 # Synthesis of the copy with the base flow script and settings
 eco-synth: eco-rtl

@@ -47,27 +47,35 @@ early: $(FLOW_DIR)/4_place.odb
 
 # Sign-off
 # make signoff builds every level from its sources and runs each part of its
-# sign-off in turn. A part that fails stops none of the others, so that each
-# gives its figures, and the table at the end gives every part's result.
+# sign-off. A part that fails stops none of the others, so that each gives
+# its figures, and the table at the end gives every part's result and time.
 SIGNOFF_RESULTS = build/signoff/parts
 
-# Parts, in order, as LEVEL.PART, with the make goals that run each.
-# Another level adds its parts to the list and a goal line for each.
-SIGNOFF_PARTS = \
-  chakwal_dea.build \
+# Parts as LEVEL.PART, with the make goals that run each, in phases: the
+# phases run in turn, and the parts of a phase side by side, at most
+# SIGNOFF_PARALLEL at once. A sign-off run takes about 21 GB at its peak and
+# a held route's checks more, so no phase holds two of them; the own checks
+# are light and run beside a sign-off run. Another level adds its parts to
+# a phase and a goal line for each.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PHASES = build checks eco-build eco-checks
+signoff.phase.build = chakwal_dea.build
+signoff.phase.checks = \
   chakwal_dea.run \
   chakwal_dea.scan-shift \
   chakwal_dea.xcheck \
   chakwal_dea.clock-tree \
   chakwal_dea.vt-share \
-  chakwal_dea.views-check \
-  chakwal_dea_eco.build \
+  chakwal_dea.views-check
+signoff.phase.eco-build = chakwal_dea_eco.build
+signoff.phase.eco-checks = \
   chakwal_dea_eco.run \
   chakwal_dea_eco.scan-shift \
   chakwal_dea_eco.xcheck \
   chakwal_dea_eco.clock-tree \
   chakwal_dea_eco.vt-share \
   chakwal_dea_eco.views-check
+SIGNOFF_PARTS = $(foreach phase,$(SIGNOFF_PHASES),$(signoff.phase.$(phase)))
 
 part.chakwal_dea.build = gds views
 part.chakwal_dea.run = signoff-run
@@ -86,24 +94,49 @@ part.chakwal_dea_eco.clock-tree = clock-tree-eco
 part.chakwal_dea_eco.vt-share = vt-share-eco
 part.chakwal_dea_eco.views-check = views-check-eco
 
+.PHONY: signoff-phase signoff-table
+
 signoff:
 	rm -rf $(SIGNOFF_RESULTS)
 	mkdir -p $(SIGNOFF_RESULTS)
-	for part in $(SIGNOFF_PARTS); do $(MAKE) --no-print-directory signoff-part PART=$$part; done
+	date -u '+%F %T' > $(SIGNOFF_RESULTS)/start
+	for phase in $(SIGNOFF_PHASES); do \
+	  $(MAKE) --no-print-directory signoff-phase PHASE=$$phase; \
+	done
+	date -u '+%F %T' > $(SIGNOFF_RESULTS)/end
+	@$(MAKE) --no-print-directory signoff-table
+
+# One phase: its parts side by side
+signoff-phase:
+	@echo "== phase $(PHASE): $(signoff.phase.$(PHASE))"
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) $(addprefix signoff-part/,$(signoff.phase.$(PHASE))) || true
+
+# One part, its output kept in $(SIGNOFF_RESULTS)/PART.log, its exit status
+# in PART.status and its start and end (UTC) in PART.time
+signoff-part/%:
+	@echo "== $*: make $(part.$*) (started $$(date -u +%T))"
+	@start=$$(date -u '+%F %T'); \
+	{ $(MAKE) --no-print-directory -k $(part.$*); echo $$? > $(SIGNOFF_RESULTS)/$*.status; } \
+	  > $(SIGNOFF_RESULTS)/$*.log 2>&1; \
+	echo "$$start $$(date -u '+%F %T')" > $(SIGNOFF_RESULTS)/$*.time; \
+	echo "== $*: status $$(cat $(SIGNOFF_RESULTS)/$*.status) (ended $$(date -u +%T))"
+
+# The table of parts: result, start, end and minutes, and the whole run's
+signoff-table:
 	@echo
-	@printf '%-28s %s\n' Part Result
+	@printf '%-30s %-6s %-19s %-19s %s\n' Part Result Start End Minutes
 	@failed=0; for part in $(SIGNOFF_PARTS); do \
 	  if [ "$$(cat $(SIGNOFF_RESULTS)/$$part.status 2>/dev/null)" = 0 ]; then result=PASS; else result=FAIL; failed=1; fi; \
-	  printf '%-28s %s\n' $$part $$result; \
+	  if [ -f $(SIGNOFF_RESULTS)/$$part.time ]; then \
+	    set -- $$(cat $(SIGNOFF_RESULTS)/$$part.time); \
+	    minutes=$$(( ($$(date -u -d "$$3 $$4" +%s) - $$(date -u -d "$$1 $$2" +%s)) / 60 )); \
+	    printf '%-30s %-6s %-19s %-19s %s\n' $$part $$result "$$1 $$2" "$$3 $$4" $$minutes; \
+	  else \
+	    printf '%-30s %-6s %-19s %-19s %s\n' $$part $$result "not run" "" ""; \
+	  fi; \
 	done; \
+	echo "run: $$(cat $(SIGNOFF_RESULTS)/start 2>/dev/null) to $$(cat $(SIGNOFF_RESULTS)/end 2>/dev/null) UTC"; \
 	exit $$failed
-
-# One part, its output kept in $(SIGNOFF_RESULTS)/PART.log and its exit
-# status in PART.status
-signoff-part:
-	@echo "== $(PART): make $(part.$(PART))"
-	@{ $(MAKE) --no-print-directory -k $(part.$(PART)); echo $$? > $(SIGNOFF_RESULTS)/$(PART).status; } 2>&1 \
-	  | tee $(SIGNOFF_RESULTS)/$(PART).log
 
 # The whole sign-off run of the base revision, which passes only on SIGNOFF PASS
 signoff-run:

@@ -41,7 +41,7 @@ SLVT_MAX_PCT ?= 28
 UTILISATION_MIN ?= 0.52
 UTILISATION_MAX ?= 0.54
 
-.PHONY: views clock-tree clock-levels hold-buffers power-shares worst-paths vt-share clock-tree-bad vt-share-bad spef-unrouted-bad
+.PHONY: views clock-tree clock-levels hold-buffers power-shares clock-power-estimate worst-paths vt-share clock-tree-bad vt-share-bad spef-unrouted-bad
 
 views: $(VIEWS)
 
@@ -146,6 +146,18 @@ power-shares:
 	  $(OPENROAD) scripts/power_shares.tcl > $(FLOW_DIR)/logs/power_shares.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/logs/power_shares.log; exit 1; }
 	cat $(FLOW_DIR)/reports/power_shares.txt
+
+# Clock network power estimated on placement parasitics with a sign-off
+# run's workload activity, for judging a tree before it is routed (a study,
+# not a check)
+POWER_RUN ?= build/signoff/full
+clock-power-estimate:
+	mkdir -p $(FLOW_DIR)/logs
+	CHECK_DB=$(CHECK_DB) ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+	  MACRO_LIBS="$(wildcard $(POWER_RUN)/power/macro*.lib)" \
+	  $(OPENROAD) scripts/clock_power_estimate.tcl > $(FLOW_DIR)/logs/clock_power_estimate.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/clock_power_estimate.log; exit 1; }
+	sed -n '/^activity:/,$$p' $(FLOW_DIR)/logs/clock_power_estimate.log
 
 # The ten worst setup paths of each mode at SS, with their launch and capture
 # clock delays, a report
