@@ -166,8 +166,8 @@ $(FLOW_DIR)/8_droute.odb: $(call stage,8_droute.odb,7_groute.odb,flow/droute.tcl
 
 # Repairs on the routed database, one session for each word of
 # ROUTE_ECO_MODES in turn, named to the script by ECO_MODE
-ROUTE_ECO_MODES ?= shift func route
-$(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl flow/eco_session.tcl flow/held_route.py flow/extract.tcl $(TIMING_INPUTS),ROUTE_ECO_MODES)
+ROUTE_ECO_MODES ?= trim shift func route
+$(FLOW_DIR)/8_eco.odb: $(call stage,8_eco.odb,8_droute.odb,flow/route_eco.tcl flow/eco_session.tcl flow/clock_structure.tcl flow/held_route.py flow/extract.tcl $(TIMING_INPUTS),ROUTE_ECO_MODES)
 	$(route_memory)
 	for mode in $(ROUTE_ECO_MODES); do \
 	  ECO_MODE=$$mode ECO_THREADS=$(ROUTE_THREADS) $(TIME) $(OPENROAD_ROUTE) flow/route_eco.tcl \

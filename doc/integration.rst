@@ -33,27 +33,38 @@ keeps the base's.
    :header-rows: 1
 
    * - Quantity
-     - Release 1.1 (run ``r11-route``)
+     - Release 1.1 (derived at the head of ``main``)
+     - Release 1.1 runs ``r11-route`` and ``r12-clock-power``
      - Release 1.0 (run ``r3-closure``)
    * - die bounding box
+     - 261.36 x 261.36 um, 68,309 um²
      - 263.52 x 263.52 um, 69,443 um²
      - 261.36 x 261.36 um, 68,309 um²
    * - notch
+     - 104.544 x 116.64 um, from (0, 0) to (104.544, 116.64)
      - 105.408 x 118.8 um, from (0, 0) to (105.408, 118.8)
      - 104.544 x 116.64 um, from (0, 0) to (104.544, 116.64)
    * - die area of the L
+     - 56,115 um²
      - 56,920 um²
      - 56,115 um²
    * - core
      - the L inset by 2.16 um on every edge, notch edges included
      - the same
+     - the same
 
 Release 1.1's outline is derived from its own netlist (17,727 um² of cells
-after synthesis, 0.8 % more than release 1.0's) with release 1.0's growth
-of 1.161, and its die stays under the specification's goal of 70,586 um².
-The growth measured on ``r11-route`` is 1.143 (20,257 um² of cells
-routed), and the routed utilisation 0.522, inside the specification's band
-of 52 to 54 %, so the outline was not derived again.
+after synthesis, 0.8 % more than release 1.0's). With release 1.0's growth
+of 1.161 it came out at 263.52 um, and the routed cells then filled 0.522
+of the rows on ``r11-route`` and 0.513 on ``r12-clock-power``, whose clock
+tree's buffers were sized down, under the specification's band of 52 to
+54 %. The outline is therefore derived again with the growth measured on
+``r12-clock-power`` (1.123; the Chakwal-DEA specification, section RTL
+freeze and outline), which gives release 1.0's outline again: a die of
+261.36 um, whose rows forecast a routed 0.523. The die stays under the
+specification's goal of 70,586 um². No run has yet routed release 1.1 on
+this outline; the release run will, and its record will give the routed
+utilisation.
 
 The block's database carries a placement blockage and routing obstructions
 on M1 to M9 over the notch. In the LEF abstract the macro's SIZE is the
@@ -88,9 +99,9 @@ apart. The west edge and the notch's top edge carry no pin.
      - x 21.4 to 22.9 for the reset, x 23.9 to 93.3 for the reference
        stream, over the FFT channel. From release 1.1 ``core_clk`` stands
        alone at the top of the accumulator channel, the point of the edge
-       nearest the clock sinks' centre (x 138.9 on the placement of
-       ``r11-clock-study``, whose outline is not final); in release 1.0 it
-       stood at x 21.4 beside the reset
+       nearest the clock sinks' centre (x 137.8 to 139.8 on the outline
+       derived at the head of ``main``, the same die as release 1.0's);
+       in release 1.0 it stood at x 21.4 beside the reset
    * - ``east`` (right)
      - M4
      - 163

@@ -20,11 +20,14 @@ the synthesis netlist every time it runs and prints the steps to
 ``reports/outline.txt`` in the build folder. It then measures the rows as cut
 and stops if they would give a routed utilisation more than one point from
 53 %. The derivation and the frozen outline are given in the Chakwal-DEA
-specification, section RTL freeze and outline. The growth factor (1.161) and
-the rows lost to the macros (15,819 um²) in ``flow/settings/floorplan.tcl``
-were measured on ``r2-freeze-route``, whose outline had been sized with the growth
-of the trial route and an estimate of the macro area that counted every halo
-in full, and which therefore came out at 0.509.
+specification, section RTL freeze and outline. The rows lost to the macros
+(15,819 um²) in ``flow/settings/floorplan.tcl`` were measured on
+``r2-freeze-route``, whose outline had been sized with the growth of the
+trial route and an estimate of the macro area that counted every halo in
+full, and which therefore came out at 0.509. Release 1.0 took its growth
+factor (1.161) from the same run. Release 1.1 takes 1.123, measured on
+``r12-clock-power``, whose sized clock tree and fewer hold buffers left the
+rows at 0.513 of the 263.52 um die that 1.161 had given.
 
 The L is a real polygon. OpenROAD 26Q2 accepts a six-vertex die and core
 area, cuts the rows to the L and reports the bounding box as its core area,
@@ -625,8 +628,26 @@ Flow
 The gate copies and leaf buffers are made by the scan stitching stage,
 ahead of the chains. ``flow/cts.tcl`` runs the tree builder with BUFx16f at the root and BUFx12f, BUFx8
 and BUFx4 below, all LVT, with clock wires estimated on M5 (19 mohm a
-square against the platform's 51). It then trims the skew
-(``flow/clock_structure.tcl``) and legalises again.
+square against the platform's 51). It then sizes the builder's buffers
+down to their loads and trims the skew (``flow/clock_structure.tcl``), and
+legalises again.
+
+The builder drives every level with its largest cells: on ``r11-route``
+1,391 BUFx16f drove about ten flops each at the tree stage, and the 1,673
+BUFx16f of the core clock's finished tree took 3.1 mW, most of the clock
+network's 4.41 mW (run record ``r12-clock-power``). The sizing step works from the
+leaves up, one level of the tree at a time on fresh placement estimates
+(a swap drops the estimates of the nets on the cell's pins), and gives each
+of the builder's buffers the smallest of BUFx4f (up to 8 fF at SS), BUFx6f
+(18 fF) and BUFx12f (40 fF) that serves its load, never a larger cell than
+the builder's. Each step keeps the stage within about 10 ps of a BUFx16f
+at the same load (the Liberty tables at SS, 20 ps input slew: 34.3 against
+25.4 ps at 11.5 fF for BUFx4f, 38.8 against 30.0 ps at 23 fF for BUFx6f),
+and a smaller cell's input loads the level above it less, so the tree
+keeps its depth. The step and its settings were chosen at the tree stage
+(run record ``r12-clock-power``): on the r11-route base's placement the
+estimated clock network fell from 4.44 to 2.87 mW, with the sinks at 426.2
+to 477.1 ps after trimming against 424.9 to 474.6 ps without the step.
 
 At the tree stage the functional repair put in 4,364 hold buffers for
 2,371 endpoints on the study's placement, where release 1.0's put in 11,999
@@ -644,6 +665,23 @@ registers were untimed and the session saw +10.1 ps at FF where their scan
 inputs were at -61.1 ps. ``make clock-tree`` measures insertion delay and
 skew at the flops and macro clock pins, one corner a session. The figures
 of each run are in its record.
+
+Routing moves the arrivals that the tree stage trimmed on placement
+estimates. With the sized tree of ``r12-clock-power`` the spread grew from
+50.9 ps on those estimates to 64.3 ps routed at SS, over the 60 ps bound,
+where ``r11-route``'s grew from 49.7 to 56.9 ps: smaller buffers leave more
+of each stage's delay to wires. The route ECO's first session
+(``flow/route_eco.tcl``, shift mode) therefore trims the skew once more on
+the extracted block, before any of its repairs: without derates, each
+branch whose earliest sink lies more than 55 ps (``route_skew_window``)
+before the latest gets the fewest BUFx3 delay cells that bring that sink
+into the window, as long as the branch's latest sink stays at or before
+the block's latest, so insertion does not grow; a branch too wide for that
+has its children padded instead. The cells stand on their loads, and the
+stage legalises them with its other new cells and routes their nets in its
+held route. On ``r12-clock-power``'s detailed-route database this put in 6
+cells and took the spread from 64.6 to 54.4 ps (the session's own
+reading, with the new nets timed without wires).
 
 Routing and finishing
 =====================
@@ -1180,8 +1218,9 @@ these:
 * a supply pin without a net, or a supply net that fails
   ``check_power_grid``,
 * any rule of ``scripts/check_floorplan.tcl``: the outline and its notch,
-  placed utilisation of the rows within 0.482 to 0.500 (the routed band of
-  0.52 to 0.54 scaled by the growth still to come), macro count, orientation R0
+  placed utilisation of the rows within 0.492 to 0.511 (the routed band of
+  0.52 to 0.54 scaled by the growth still to come, 1.062 placed against
+  1.123 routed), macro count, orientation R0
   or MY, macros on the grid, fixed and inside the L, no row inside a halo,
   12 um of clear rows in front of every pin edge, each port group on its
   edge and layer, no signal wire above M7, scan flops and scan enables, and

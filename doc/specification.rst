@@ -520,10 +520,24 @@ routed utilisation nearest 53 %.
      - 56,115 um²
      - 261.36² − 104.544 × 116.64
 
+Release 1.1 derives the outline again from its own netlist (17,726.5 um²
+after synthesis). With release 1.0's growth of 1.161 it took a die of
+263.52 um, on which its routed cells filled 0.522 of the rows on
+``r11-route`` and, with the clock tree's buffers sized down, 0.513 on
+``r12-clock-power``, under the band. The growth measured on that run,
+19,910.4 um² routed over 17,726.5 um² (taps included, as the utilisation
+counts them), is 1.123, and 18,819.6 um² placed gives 1.062. With 1.123 the
+rows needed are 37,560 um², and the floorplan stage takes a core of 257.04
+um and a die of 261.36 x 261.36 um with a notch of 104.544 x 116.64 um
+(56,115 um² of die), whose rows of 38,057 um² forecast a routed 0.523 (the
+floorplan stage's own report; no run has routed this
+outline with release 1.1's netlist yet).
+
 The placed block is checked against a band scaled by the growth still to
-come. Placement leaves the cells at 1.076 times the synthesis area on
-``r2-freeze-route``, so a placed utilisation of 0.482 to 0.500 corresponds
-to a routed 0.52 to 0.54.
+come. Placement left the cells at 1.076 times the synthesis area on
+``r2-freeze-route``, so that for release 1.0 a placed utilisation of 0.482
+to 0.500 corresponded to a routed 0.52 to 0.54; with release 1.1's 1.062
+and 1.123 the placed band is 0.492 to 0.511.
 
 The notch holds the observation front end's capture pins on its inner edge,
 and its 12,194 um² are not part of the block.

@@ -231,9 +231,12 @@ proc survey_net {net} {
   return [list $low $high]
 }
 
-proc survey_tree {root} {
+# Placement estimates unless the session has read extracted parasitics
+proc survey_tree {root {estimate 1}} {
   array unset ::clock_subtree
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   return [survey_net $root]
 }
 
@@ -273,14 +276,15 @@ proc delay_ahead_of {iterm cell} {
 }
 
 # Delay cells down the tree: a branch gets as many cells as bring its
-# earliest sink up to the window without taking its latest past the
+# earliest sink up to the window (to the nearest, or with rounding ceil at
+# least up to it) without taking its latest more than over ps past the
 # latest sink of the block.
-proc pad_branch {net shift window_low window_high cell step} {
+proc pad_branch {net shift window_low window_high cell step {rounding round} {over 5.0}} {
   lassign $::clock_subtree([$net getName]) low high children
   set low [expr {$low + $shift}]
   set high [expr {$high + $shift}]
-  set count [expr {int(round(($window_low - $low) / $step))}]
-  while {$count > 0 && $high + $count * $step > $window_high + 5.0} {
+  set count [expr {int([tcl::mathfunc::$rounding [expr {($window_low - $low) / $step}]])}]
+  while {$count > 0 && $high + $count * $step > $window_high + $over} {
     incr count -1
   }
   set driver [$net getFirstOutput]
@@ -291,7 +295,7 @@ proc pad_branch {net shift window_low window_high cell step} {
     set shift [expr {$shift + $count * $step}]
   }
   foreach child $children {
-    pad_branch $child $shift $window_low $window_high $cell $step
+    pad_branch $child $shift $window_low $window_high $cell $step $rounding $over
   }
 }
 
@@ -362,4 +366,34 @@ proc trim_clock_skew {clock window cell step} {
       [expr {$::clock_trim_cells - $before}] $low $high]
     if {$::clock_trim_cells == $before} break
   }
+}
+
+# Skew trimming on the routed block
+# The route ECO's first session times the extracted block at SS without
+# derates, whose arrivals differ from the tree stage's estimates. Each
+# branch whose earliest sink arrives more than the window before the
+# latest gets the fewest delay cells that bring it into the window, so long
+# as its latest sink stays at or before the block's latest; where a branch
+# is too wide for that, its children are padded instead. The cells stand on
+# their loads. The route ECO legalises them with its other new cells, and
+# routes their nets with the rest. Returns the sinks' range before and
+# after (the new nets timed without wires) and the count of cells added.
+proc trim_routed_skew {clock window cell step} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $clock] getNet]
+  set ::clock_trim_cells 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_trim([0-9]+)$} [$inst getName] -> index]} {
+      set ::clock_trim_cells [expr {max($::clock_trim_cells, $index)}]
+    }
+  }
+  set first $::clock_trim_cells
+  # The cells added are those numbered above this
+  set ::clock_trim_first $first
+  lassign [survey_tree $root 0] low high
+  foreach child [lindex $::clock_subtree([$root getName]) 2] {
+    pad_branch $child 0.0 [expr {$high - $window}] $high $cell $step ceil 0.0
+  }
+  lassign [survey_tree $root 0] trimmed_low trimmed_high
+  return [list $low $high $trimmed_low $trimmed_high [expr {$::clock_trim_cells - $first}]]
 }

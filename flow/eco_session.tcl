@@ -35,6 +35,21 @@ proc read_database_flavours {{extra {}}} {
   }
 }
 
+# The mode's SDC, with or without its case analysis (open_eco_session says
+# why), once the parasitics are in
+proc read_eco_constraints {sdc case_analysis} {
+  set ::clock_tree_built 1
+  if {$case_analysis} {
+    read_sdc $sdc
+  } else {
+    rename set_case_analysis held_case_analysis
+    proc set_case_analysis {args} {}
+    read_sdc $sdc
+    rename set_case_analysis {}
+    rename held_case_analysis set_case_analysis
+  }
+}
+
 # A session with both corners on extracted parasitics and one mode's
 # constraints. The SDC puts the port budgets on the register nearest the
 # mean clock arrival, so the parasitics are read ahead of it, as sign-off
@@ -72,16 +87,7 @@ proc open_eco_session {database sdc spef {case_analysis 1} {extract 1} {extra_fl
     read_spef -corner $corner $spef
   }
 
-  set ::clock_tree_built 1
-  if {$case_analysis} {
-    read_sdc $sdc
-  } else {
-    rename set_case_analysis held_case_analysis
-    proc set_case_analysis {args} {}
-    read_sdc $sdc
-    rename set_case_analysis {}
-    rename held_case_analysis set_case_analysis
-  }
+  read_eco_constraints $sdc $case_analysis
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_routing_layers -signal $route_layer_min-$signal_layer_max -clock M4-$signal_layer_max

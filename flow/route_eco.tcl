@@ -1,19 +1,25 @@
 # Small repairs on the routed database, with every routed cell held in place
 source [file join [file dirname [info script]] settings.tcl]
-source_settings repair groute route
+source_settings repair groute route cts
 set flow_scripts [file dirname [file normalize [info script]]]
+source [file join $flow_scripts clock_structure.tcl]
 
-# ECO_MODE names the session: shift, func, route or check. The two repair
-# sessions leave the touched nets with new guides and no wires, so that one
-# detailed route serves both modes.
+# ECO_MODE names the session: trim, shift, func, route or check. The trim
+# session trims the clock skew, and the two repair sessions leave the
+# touched nets with new guides and no wires, so that one detailed route
+# serves all three.
 if {[info exists ::env(ECO_MODE)]} {
   set eco_mode $::env(ECO_MODE)
 } else {
   set eco_mode func
 }
 switch $eco_mode {
-  shift {
+  trim {
     set eco_input 8_droute.odb
+    set eco_output 8_eco_trim.odb
+  }
+  shift {
+    set eco_input 8_eco_trim.odb
     set eco_output 8_eco_shift.odb
   }
   func {
@@ -33,7 +39,7 @@ switch $eco_mode {
     set eco_output 8_swap.odb
   }
   default {
-    error "ECO_MODE must be shift, func, route, swap or check, not $eco_mode"
+    error "ECO_MODE must be trim, shift, func, route, swap or check, not $eco_mode"
   }
 }
 if {[info exists ::env(ECO_INPUT)]} {
@@ -285,6 +291,65 @@ proc recover_hold_buffers {shift_file} {
   puts "hold buffers recovered: [llength $merged] of [llength $candidates] with at least [expr {2 * $recovery_guard}] ps in both modes"
   # The drivers' output pins, whose nets are routed again
   return $merged
+}
+
+# Skew trimming session
+# The tree stage trimmed the skew on placement estimates, and routing moves
+# the arrivals: on r12-clock-power the spread grew from 50.9 ps on those
+# estimates to 64.3 ps routed at SS, over the 60 ps bound, with 48 flops of
+# the solver's reciprocal early. This session times the extracted block
+# without derates, as the clock tree check reads it, and pads the early
+# branches (trim_routed_skew in flow/clock_structure.tcl). It is a session
+# of its own because OpenSTA crashed (signal 11 in delaysInvalidFromFanin)
+# when a session read its SDC again after the trim's edits. The new cells
+# are legalised with every other cell locked, and the nets that they touch
+# lose their wires; the route session routes every net without a wire.
+if {$eco_mode eq "trim"} {
+  set_thread_count 4
+  open_eco_session $flow_dir/$eco_input $sdc_func $flow_dir/8_eco_trim_input.spef
+  set block [ord::get_db_block]
+  unset_timing_derate
+  set before [cell_state]
+  lassign [trim_routed_skew core_clk $route_skew_window $clock_trim_cell $clock_trim_step] \
+    low high trimmed_low trimmed_high added
+  puts [format "routed skew trim of core_clk: sinks %.1f to %.1f ps, %d delay cells in, then %.1f to %.1f ps (the new nets timed without wires)" \
+    $low $high $added $trimmed_low $trimmed_high]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  set new 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr new
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  if {$new != $added} {
+    error "routed skew trim: $new new cells for $added added"
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "trim cells: $new, nets to route again: [dict size $touched]"
+  global_connect
+  write_db $flow_dir/$eco_output
+  exit
 }
 
 # Repair sessions

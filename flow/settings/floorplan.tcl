@@ -4,10 +4,12 @@ set row_height 0.270
 set site_width 0.054
 set target_utilisation 0.53
 # Cells grow from the synthesis netlist by scan swap, clock tree, hold
-# buffers and repair. Measured on run r2-freeze-route: 17,471 um2 after
-# synthesis, 18,793 placed and 20,289 routed.
-set cell_growth 1.161
-set placed_growth 1.076
+# buffers and repair. Measured on release 1.1's run r12-clock-power, with the
+# cells that the utilisation counts (taps included): 17,726.5 um2 after
+# synthesis, 18,819.6 placed and 19,910.4 routed. (Release 1.0 took 1.161
+# and 1.076 from r2-freeze-route: 17,471, 18,793 and 20,289 um2.)
+set cell_growth 1.123
+set placed_growth 1.062
 # Rows lost to the macros and their halos, measured on the same run as the
 # L-shaped core area less the row area (55,684 - 39,865 um2). The macros sit
 # flush with the core's edges, so most halos lie partly outside the rows.

@@ -6,3 +6,8 @@ set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
   set route_threads $::env(ROUTE_THREADS)
 }
+# Skew trimming in the route ECO: the window below the latest sink that every
+# sink must reach, on the extracted block at SS without derates. The clock
+# tree bound is 60 ps; the 5 ps left cover the new cells' wires, which the
+# session times without, and the final extraction.
+set route_skew_window 55.0
