@@ -437,4 +437,13 @@ added, the dead gate ``_190561_`` removed, 0 moved; the new flop on leaf
 ``clknet_1_1__leaf_core_clk_leaf0_net``, at the end of chain 11), and its
 held route, timing and sign-off were not run. Nor were the base's scan
 shift simulation, view read-back and worst-path reports on this block, nor
-a layout picture, nor a power session on release 1.0.
+a power session on release 1.0.
+
+Pictures
+========
+
+``runs/r12-clock-power-routed.png`` is the routed block (M2 to M7, ``make
+picture PICTURE_DB=build/flow4/9_final.odb``) and
+``runs/r12-clock-power-clock.png`` beside it the clock network alone, over
+the macros: the denser patches are the FFT's and the solver's gate groups,
+whose leaf buffers are now BUFx4f and BUFx6f.
