@@ -445,5 +445,4 @@ Pictures
 ``runs/r12-clock-power-routed.png`` is the routed block (M2 to M7, ``make
 picture PICTURE_DB=build/flow4/9_final.odb``) and
 ``runs/r12-clock-power-clock.png`` beside it the clock network alone, over
-the macros: the denser patches are the FFT's and the solver's gate groups,
-whose leaf buffers are now BUFx4f and BUFx6f.
+the macros.
