@@ -670,18 +670,21 @@ Routing moves the arrivals that the tree stage trimmed on placement
 estimates. With the sized tree of ``r12-clock-power`` the spread grew from
 50.9 ps on those estimates to 64.3 ps routed at SS, over the 60 ps bound,
 where ``r11-route``'s grew from 49.7 to 56.9 ps: smaller buffers leave more
-of each stage's delay to wires. The route ECO's first session
-(``flow/route_eco.tcl``, shift mode) therefore trims the skew once more on
-the extracted block, before any of its repairs: without derates, each
-branch whose earliest sink lies more than 55 ps (``route_skew_window``)
-before the latest gets the fewest BUFx3 delay cells that bring that sink
-into the window, as long as the branch's latest sink stays at or before
-the block's latest, so insertion does not grow; a branch too wide for that
-has its children padded instead. The cells stand on their loads, and the
-stage legalises them with its other new cells and routes their nets in its
-held route. On ``r12-clock-power``'s detailed-route database this put in 6
-cells and took the spread from 64.6 to 54.4 ps (the session's own
-reading, with the new nets timed without wires).
+of each stage's delay to wires. The route ECO has a first session that
+trims the skew once more on the extracted block (``flow/route_eco.tcl``,
+``ECO_MODE=trim``): without derates, each branch whose earliest sink lies
+more than 55 ps (``route_skew_window``) before the latest gets the fewest
+BUFx3 delay cells that bring that sink into the window, as long as the
+branch's latest sink stays at or before the block's latest; a branch too
+wide for that has its children padded instead. On ``r12-clock-power``'s
+detailed-route database it put in 6 cells and took the spread from 64.6 to
+54.4 ps (the session's own reading, with the new nets timed without
+wires). But the flops that it delays launch paths that had counted on
+their early clock: the functional session after it ended at +1.3 ps of
+setup at SS, against +15.9 ps without the trim, and put in 49 hold
+buffers, against 5. The trim is therefore off (``route_skew_trim`` in
+``flow/settings/route.tcl``); a form that pads only branches whose
+launched paths keep their setup bar is not written.
 
 Routing and finishing
 =====================

@@ -304,6 +304,12 @@ proc recover_hold_buffers {shift_file} {
 # when a session read its SDC again after the trim's edits. The new cells
 # are legalised with every other cell locked, and the nets that they touch
 # lose their wires; the route session routes every net without a wire.
+if {$eco_mode eq "trim" && !$route_skew_trim} {
+  read_db $flow_dir/$eco_input
+  puts "routed skew trim: off (route_skew_trim in flow/settings/route.tcl)"
+  write_db $flow_dir/$eco_output
+  exit
+}
 if {$eco_mode eq "trim"} {
   set_thread_count 4
   open_eco_session $flow_dir/$eco_input $sdc_func $flow_dir/8_eco_trim_input.spef

@@ -289,6 +289,38 @@ proc give_back_slew {} {
   }
 }
 
+# Drivers of the nets whose pins are over the slew bar take their SLVT
+# twins, which have the same footprint and pins, so no wire moves. The route
+# ECO's held route reroutes some held nets, and its sessions time such a net
+# without its new wire: on r12-clock-power a net of 111 loads came out of
+# the held route at 321.7 ps at FF, over the Liberty limit, and the bar of
+# this step only kept the count of such pins from rising. Only LVT drivers
+# take a twin here; a swapped driver has given its RVT twin back already.
+proc strengthen_slew_drivers {} {
+  set block [ord::get_db_block]
+  set strengthened {}
+  foreach pin [slew_violators] {
+    set slash [string last / $pin]
+    set inst [$block findInst [db_inst_name [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      if {[dict exists $strengthened [$driver getName]]
+          || ![regexp {_ASAP7_75t_L$} [[$driver getMaster] getName]]} continue
+      set before [[$driver getMaster] getName]
+      swap_flavour $driver L SL
+      dict set strengthened [$driver getName] "$before -> [[$driver getMaster] getName]"
+    }
+  }
+  dict for {name change} $strengthened {
+    puts "  slew: $name $change"
+  }
+  return [dict size $strengthened]
+}
+
 proc corner_summary {label} {
   global report_dir vt_mode
   set lines {}
@@ -395,6 +427,8 @@ if {$vt_mode eq "func"} {
     lappend log [format "%6.0f %8d %8d %8d %8d %8d %9.1f %9.1f" $guard $taken $back_slew $back_setup $back_hold \
       [dict size $swapped] [worst_slack -max] [worst_slack -min]]
   }
+  set strengthened [strengthen_slew_drivers]
+  puts "drivers over the slew bar given their SLVT twins: $strengthened"
   lappend summary [corner_summary after]
   # The give-backs leave no path under its bar that holds a twin. A path
   # still more than 0.5 ps under its bar would be a side effect of the swaps
@@ -402,6 +436,16 @@ if {$vt_mode eq "func"} {
   set setup_left [lindex [cells_of_paths max $vt_setup_slack $setup_before 0.5] 0]
   set hold_left [lindex [cells_of_paths min $vt_hold_margin $hold_before 0.5] 0]
   set slew_after [llength [slew_violators]]
+  # Of those, the pins over the Liberty limit itself, which sign-off judges
+  set over_limit 0
+  set channel [open $report_dir/vt_slew.txt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\S+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> slew] && $slew > $vt_slew_limit} {
+      incr over_limit
+    }
+  }
+  close $channel
+  puts "pins over the slew bar after: $slew_after, of them over the limit of $vt_slew_limit ps: $over_limit"
   if {$setup_left || $hold_left || $slew_after > $slew_before} {
     error "recovery left $setup_left setup and $hold_left hold paths under their bars, and $slew_after pins over the slew bar against $slew_before before"
   }
@@ -411,7 +455,8 @@ if {$vt_mode eq "func"} {
   puts $channel [format "setup limit %.1f ps (%d endpoints under it before), hold limit %.1f ps (%d before)" \
     $vt_setup_slack [dict size $setup_before] $vt_hold_margin [dict size $hold_before]]
   puts $channel [format "clock network cells kept %d, LVT candidates %d" [dict size $clock_cells] [llength $candidates]]
-  puts $channel [format "slew bar %.1f ps: %d pins over it before, %d after" $slew_bar $slew_before $slew_after]
+  puts $channel [format "slew bar %.1f ps: %d pins over it before, %d after (%d over the limit of %.1f ps), %d drivers given their SLVT twins" \
+    $slew_bar $slew_before $slew_after $over_limit $vt_slew_limit $strengthened]
   puts $channel " guard  swapped slew_back setup_back hold_back held_twins setup_WNS  hold_WNS"
   puts $channel [join $log \n]
   puts $channel [join $summary \n]

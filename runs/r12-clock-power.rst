@@ -410,24 +410,31 @@ What the head of ``main`` changes after this run
 ================================================
 
 * A skew trim on the extracted block, as the first session of the route
-  ECO (``ECO_MODE=trim``; the physical document, section Clock trees), with
-  a window of 55 ps under the 60 ps bound and no growth of insertion. A
-  first form inside the shift session crashed OpenSTA (signal 11 in
+  ECO (``ECO_MODE=trim``; the physical document, section Clock trees),
+  with a window of 55 ps under the 60 ps bound and no growth of insertion.
+  A first form inside the shift session crashed OpenSTA (signal 11 in
   ``delaysInvalidFromFanin``) when the session read its SDC again after
-  the trim's edits, so the trim has a session of its own. On this run's
-  detailed-route database (in a second build folder that shares this
-  run's stages up to detailed routing, restamped for the head's scripts)
-  the trim session put in 6 BUFx3 cells, legalised them and released 12
-  nets, and took the spread from 64.6 to 54.4 ps by its own reading (the
-  new nets timed without wires; the session's SDC keeps the clock port's
-  driving cell, which adds about 41 ps to every arrival). The rest of that
-  route ECO was running when this record was written.
+  the trim's edits, so the trim has a session of its own. Its route ECO
+  ran in a second build folder (``flow5``) that shares this run's stages
+  up to detailed routing, restamped for the head's scripts: the trim put
+  in 6 BUFx3 cells, legalised them and released 12 nets, and took the
+  spread from 64.6 to 54.4 ps by its own reading (the new nets timed
+  without wires; the session's SDC keeps the clock port's driving cell,
+  which adds about 41 ps to every arrival). The functional session after
+  it ended at +1.3 ps of setup at SS (this run: +15.9 ps) and put in 49
+  hold buffers (this run: 5), since the delayed flops launch paths that
+  had counted on their early clock. The trim is therefore off
+  (``route_skew_trim``), and the skew miss stays open.
 * The outline derived again with the growth measured here, 1.123 (19,910.4
   over 17,726.5 um², taps included as the utilisation counts them), which
   gives a die of 261.36 um, release 1.0's, whose rows forecast a routed
   0.523 (the floorplan stage's own report on this run's synthesis netlist).
+* The threshold-voltage recovery gives the LVT drivers of the nets whose
+  pins are over its slew bar (304 ps) their SLVT twins, of the same
+  footprint, after its rounds; this run's recovery left 22 pins over the
+  bar, 6 of them over the limit.
 
-Neither has been routed with the rest of the flow in this record.
+None of these has been through a whole routed run in this record.
 
 What was not run
 ================
