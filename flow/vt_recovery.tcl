@@ -255,6 +255,25 @@ proc slew_violators {} {
   return $pins
 }
 
+# The driving instances of the nets whose pins are over the slew bar
+proc slew_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach pin [slew_violators] {
+    set slash [string last / $pin]
+    set inst [$block findInst [db_inst_name [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
 # Give back the twins of swapped drivers of the nets whose pins are over the
 # slew bar, until none is. An RVT twin drives more weakly than its LVT one.
 proc give_back_slew {} {
@@ -263,17 +282,10 @@ proc give_back_slew {} {
   set given 0
   while {1} {
     set back {}
-    foreach pin [slew_violators] {
-      set slash [string last / $pin]
-      set inst [$block findInst [db_inst_name [string range $pin 0 [expr {$slash - 1}]]]]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      foreach other [[$iterm getNet] getITerms] {
-        set name [[$other getInst] getName]
-        if {[$other isOutputSignal] && [dict exists $swapped $name]} {
-          dict set back $name 1
-        }
+    foreach driver [slew_drivers] {
+      set name [$driver getName]
+      if {[dict exists $swapped $name]} {
+        dict set back $name 1
       }
     }
     puts "  slew: twins given back: [dict size $back]"
@@ -299,21 +311,12 @@ proc give_back_slew {} {
 proc strengthen_slew_drivers {} {
   set block [ord::get_db_block]
   set strengthened {}
-  foreach pin [slew_violators] {
-    set slash [string last / $pin]
-    set inst [$block findInst [db_inst_name [string range $pin 0 [expr {$slash - 1}]]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    foreach other [[$iterm getNet] getITerms] {
-      if {![$other isOutputSignal]} continue
-      set driver [$other getInst]
-      if {[dict exists $strengthened [$driver getName]]
-          || ![regexp {_ASAP7_75t_L$} [[$driver getMaster] getName]]} continue
-      set before [[$driver getMaster] getName]
-      swap_flavour $driver L SL
-      dict set strengthened [$driver getName] "$before -> [[$driver getMaster] getName]"
-    }
+  foreach driver [slew_drivers] {
+    if {[dict exists $strengthened [$driver getName]]
+        || ![regexp {_ASAP7_75t_L$} [[$driver getMaster] getName]]} continue
+    set before [[$driver getMaster] getName]
+    swap_flavour $driver L SL
+    dict set strengthened [$driver getName] "$before -> [[$driver getMaster] getName]"
   }
   dict for {name change} $strengthened {
     puts "  slew: $name $change"
