@@ -679,12 +679,18 @@ branch's latest sink stays at or before the block's latest; a branch too
 wide for that has its children padded instead. On ``r12-clock-power``'s
 detailed-route database it put in 6 cells and took the spread from 64.6 to
 54.4 ps (the session's own reading, with the new nets timed without
-wires). But the flops that it delays launch paths that had counted on
-their early clock: the functional session after it ended at +1.3 ps of
-setup at SS, against +15.9 ps without the trim, and put in 49 hold
-buffers, against 5. The trim is therefore off (``route_skew_trim`` in
-``flow/settings/route.tcl``); a form that pads only branches whose
-launched paths keep their setup bar is not written.
+wires), and the clock tree check after the route ECO read 55.0 ps of
+skew and 398.0 ps of insertion at SS (32.5 and 233.3 ps at FF). But the
+flops that it delays launch paths that had counted on their early clock:
+with the flow's setup margin of 0 the functional session after it ended at
++1.3 ps of setup at SS, against +15.9 ps without the trim, under release
+1.0's +13.2 ps. The route ECO's own setup repair (sizing and flavour only,
+no new wires) therefore works to a margin of its own, 20 ps
+(``route_setup_margin``, the recovery's setup bar): on the same trimmed
+database that session ended at +20.1 ps, resizing 27 cells where it had
+resized 6, with 49 hold buffers put in against 5 without the trim
+(``r12-clock-power``'s record). The trim and the margin have not yet run
+together through the recovery, finishing and sign-off.
 
 Routing and finishing
 =====================

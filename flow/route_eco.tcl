@@ -397,7 +397,7 @@ if {$eco_mode in {shift func}} {
   if {$eco_mode eq "func"} {
     swap_slew_drivers
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    repair_timing -setup -setup_margin $route_setup_margin -skip_buffering -skip_gate_cloning \
       -skip_pin_swap -skip_buffer_removal -verbose
   }
   # The buffer cap ends a repair with RSZ-0060. Misses are repaired first,
@@ -414,7 +414,7 @@ if {$eco_mode in {shift func}} {
     }
   }
   if {$eco_mode eq "func"} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+    repair_timing -setup -setup_margin $route_setup_margin -skip_buffering -skip_gate_cloning \
       -skip_pin_swap -skip_buffer_removal -verbose
   }
 

@@ -409,32 +409,46 @@ fails and ``goals`` is open (``cell_power_mw`` 10.985 mW against 10.0).
 What the head of ``main`` changes after this run
 ================================================
 
+Each change below was tried on this run's databases in a second build
+folder (``flow5``) that shares this run's stages up to detailed routing,
+restamped for the head's scripts, and in scratch sessions; none has been
+through a whole run with finishing and sign-off.
+
 * A skew trim on the extracted block, as the first session of the route
   ECO (``ECO_MODE=trim``; the physical document, section Clock trees),
   with a window of 55 ps under the 60 ps bound and no growth of insertion.
   A first form inside the shift session crashed OpenSTA (signal 11 in
   ``delaysInvalidFromFanin``) when the session read its SDC again after
-  the trim's edits, so the trim has a session of its own. Its route ECO
-  ran in a second build folder (``flow5``) that shares this run's stages
-  up to detailed routing, restamped for the head's scripts: the trim put
-  in 6 BUFx3 cells, legalised them and released 12 nets, and took the
+  the trim's edits, so the trim has a session of its own. In ``flow5`` it
+  put in 6 BUFx3 cells, legalised them and released 12 nets, and took the
   spread from 64.6 to 54.4 ps by its own reading (the new nets timed
   without wires; the session's SDC keeps the clock port's driving cell,
-  which adds about 41 ps to every arrival). The functional session after
-  it ended at +1.3 ps of setup at SS (this run: +15.9 ps) and put in 49
-  hold buffers (this run: 5), since the delayed flops launch paths that
-  had counted on their early clock. The trim is therefore off
-  (``route_skew_trim``), and the skew miss stays open.
+  which adds about 41 ps to every arrival). The route ECO then routed its
+  nets clean in 4 attempts, and ``make clock-tree`` on its database read
+  55.0 ps of skew and 398.0 ps of insertion at SS (32.5 and 233.3 ps at
+  FF), within the bounds. But its functional session ended at +1.3 ps of
+  setup at SS (this run: +15.9 ps) and put in 49 hold buffers (this run:
+  5): the delayed flops launch paths that had counted on their early
+  clock.
+* A setup margin of 20 ps for the route ECO's own setup repair
+  (``route_setup_margin``, the recovery's bar), where the flow's margin of
+  0 had served. The functional session run again on ``flow5``'s trimmed
+  shift-session database with it ended at +20.1 ps of setup and +6.3 ps of
+  hold at FF, with no slew or capacitance miss, resizing 27 cells (6
+  without it).
 * The outline derived again with the growth measured here, 1.123 (19,910.4
   over 17,726.5 um², taps included as the utilisation counts them), which
   gives a die of 261.36 um, release 1.0's, whose rows forecast a routed
   0.523 (the floorplan stage's own report on this run's synthesis netlist).
+  CI's floorplan check on its short placement passed in the new placed band
+  (0.503 against 0.492 to 0.511).
 * The threshold-voltage recovery gives the LVT drivers of the nets whose
   pins are over its slew bar (304 ps) their SLVT twins, of the same
-  footprint, after its rounds; this run's recovery left 22 pins over the
-  bar, 6 of them over the limit.
-
-None of these has been through a whole routed run in this record.
+  footprint, after its rounds. In ``flow5`` it swapped the BUFx24 of
+  ``net13841`` and took its worst pin from 321.7 to 320.6 ps, with 4 pins
+  still over the 320 ps limit: the wire sets that net's slew, so the miss
+  needs a buffer and a route, which no stage after the held route makes.
+  The slew miss stays open.
 
 What was not run
 ================
