@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] clock_structure.tcl]
 
 open_stage $flow_dir/5_stitch.odb 0
 set_thread_count $flow_threads
-# The trees stay in LVT; SLVT is for repair only.
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# The builder, the sizing and the trim take only the cells that the
+# settings name.
 
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
