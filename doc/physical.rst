@@ -575,7 +575,7 @@ gate's tree is at most two buffers deep. The builder balances on its own
 delay model, which left 115 ps between the earliest and latest sink on the
 study's placement. The tree stage therefore trims the skew on the STA's
 arrivals at SS: it takes out the builder's delay buffers above the latest
-sinks, and then puts BUFx3 cells (24 ps each) ahead of the branches whose
+sinks, and then puts BUFx3 cells (20 ps each in SLVT) ahead of the branches whose
 sinks arrive more than 40 ps before the latest. On the study's placement
 that took the skew at SS from 115.4 to 65.8 ps and at FF to 59.9 ps, and
 the latest sink from 490.7 to 449.9 ps (estimates).
@@ -584,9 +584,20 @@ The builder groups the sinks into clusters of at most 30 registers within
 30 um (``clock_cluster_size`` and ``clock_cluster_diameter``). Left to
 choose, it took 50 um on the placement of release 1.1's outline, and its
 deeper tree left the latest sink at 549 ps after trimming, against 483 ps
-with 30 um (run ``r13-repairs``, tree study). Diameters of 20 and 40 um were
-worse on that placement (543 and 597 ps), so the choice is a narrow one and
-must be judged again whenever the placement changes.
+with 30 um (run ``r13-repairs``, tree study, LVT buffers). Diameters of 20
+and 40 um were worse on that placement (543 and 597 ps), so the choice is a
+narrow one and must be judged again whenever the placement changes.
+
+The tree's buffers are SLVT. On the same placement, with the same
+clusters, the LVT tree's latest sink stood at 484.1 ps after trimming and
+the SLVT tree's at 411.6 ps (estimates, run ``r14-release``). Routing took
+``r12-clock-power``'s latest sink to 0.83 of its estimate, which puts the
+LVT tree at the 400 ps bound and leaves the SLVT tree about 60 ps inside
+it. The cost is power: by the Liberty tables at TT an SLVT buffer takes
+10 to 20 % more internal energy a transition than its LVT twin, and the
+tree leaks about ten times as much (72 against 7 uW at TT on the
+``r4-clock-study`` tree, whose gates were SLVT as well), both small beside the cells' 11 mW. The gates
+and the leaf buffers that stitching adds stay LVT.
 
 One level of gating moves the unit enables into the registers. Each unit
 that had a gate (input, basis, FFT, spectra, accumulator and solver) now
@@ -635,7 +646,7 @@ Flow
 
 The gate copies and leaf buffers are made by the scan stitching stage,
 ahead of the chains. ``flow/cts.tcl`` runs the tree builder with BUFx16f at the root and BUFx12f, BUFx8
-and BUFx4 below, all LVT, with clock wires estimated on M5 (19 mohm a
+and BUFx4 below, all SLVT, with clock wires estimated on M5 (19 mohm a
 square against the platform's 51). It then sizes the builder's buffers
 down to their loads and trims the skew (``flow/clock_structure.tcl``), and
 legalises again.
@@ -649,7 +660,7 @@ leaves up, one level of the tree at a time on fresh placement estimates
 of the builder's buffers the smallest of BUFx4f (up to 8 fF at SS), BUFx6f
 (18 fF) and BUFx12f (40 fF) that serves its load, never a larger cell than
 the builder's. Each step keeps the stage within about 10 ps of a BUFx16f
-at the same load (the Liberty tables at SS, 20 ps input slew: 34.3 against
+at the same load (the LVT Liberty tables at SS, 20 ps input slew: 34.3 against
 25.4 ps at 11.5 fF for BUFx4f, 38.8 against 30.0 ps at 23 fF for BUFx6f),
 and a smaller cell's input loads the level above it less, so the tree
 keeps its depth. The step and its settings were chosen at the tree stage

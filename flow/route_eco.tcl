@@ -177,9 +177,16 @@ if {$eco_mode eq "swap"} {
 
 # Hold buffer recovery
 # The tree and global-route stages repair hold to their margin on estimates.
-# Extracted, most of those buffers' paths hold tens of ps more, and the
-# routed block fills more of its rows than the specification's 53 % within
-# one point allows once this stage's own cells are added (r9-release: 0.541).
+# Extracted, most of those buffers' paths hold tens of ps more. On release
+# 1.0's outline the routed block filled more of its rows than the
+# specification's 53 % within one point allows once this stage's own cells
+# were added (r9-release: 0.541), and the recovery took out 150 buffers.
+# Release 1.1's outline is derived for the band with routing's growth in
+# (r13-repairs' floorplan forecast: 0.524), so it needs no recovery, while
+# the 150 merged nets and the resizing that their drivers then needed gave
+# the held route 505 nets, which had not converged after ten attempts
+# (r13-repairs). recovery_count is therefore 0; the code stays for an
+# outline that needs it, and make vt-share measures the rows.
 # A hold buffer goes when the worst hold path through it, at either corner,
 # has at least its own largest delay at SS plus recovery_guard of slack, in
 # the func mode as the session stands after the earlier removals and in the
@@ -188,7 +195,7 @@ if {$eco_mode eq "swap"} {
 # driver then drives its loads, and the merged net is routed again. At most
 # recovery_count buffers go, so that the nets to route stay few.
 set recovery_guard 15.0
-set recovery_count 150
+set recovery_count 0
 # The driver's setup slack must stay at least this, since it takes the
 # buffer's loads.
 set recovery_setup_slack 30.0
