@@ -1165,8 +1165,13 @@ there it spent 313 of its 314 hold buffers on endpoints that already had
 margins are 5 % each, for the wires of the nets that the stage changes,
 which the session times without parasitics.
 
-The same stage takes back hold buffers that the tree and global-route
-repairs placed on estimates. A buffer goes when the worst hold path
+The same stage can take back hold buffers that the tree and global-route
+repairs placed on estimates. Release 1.0's outline needed that to bring
+its rows into the band; release 1.1's outline is derived for the band, and
+on ``r13-repairs`` the 150 removals and the resizing that their drivers
+needed left the held route 505 nets that had not converged after ten
+attempts, so the count is 0 (``recovery_count`` in
+``flow/route_eco.tcl``). With a count above 0, a buffer goes when the worst hold path
 through it keeps at least the buffer's own SS delay plus 15 ps, in the
 functional mode as the session stands after the earlier removals and in
 the shift mode as the shift session found it. It goes largest slack first,
