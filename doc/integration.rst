@@ -62,9 +62,10 @@ tree's buffers were sized down, under the specification's band of 52 to
 ``r12-clock-power`` (1.123; the Chakwal-DEA specification, section RTL
 freeze and outline), which gives release 1.0's outline again: a die of
 261.36 um, whose rows forecast a routed 0.523. The die stays under the
-specification's goal of 70,586 um². No run has yet routed release 1.1 on
-this outline; the release run will, and its record will give the routed
-utilisation.
+specification's goal of 70,586 um². Run ``r14-release`` routed release 1.1
+on this outline; after the route ECO's repairs its cells filled 0.528 of
+the rows (``make vt-share`` on that stage's database), inside the band.
+The finished block has not been measured yet.
 
 The block's database carries a placement blockage and routing obstructions
 on M1 to M9 over the notch. In the LEF abstract the macro's SIZE is the
@@ -241,9 +242,14 @@ SoC's constraints must keep these bounds, which the SDC views carry.
 The clock trees are inside the block. On run ``r10-release`` at SS, on the
 extracted database, ``core_clk`` reached its sinks after 421.4 to 557.1 ps
 (macro clock pins 452.2 to 547.0 ps) with 135.7 ps of skew, and
-``fabric_clk`` after 111.4 to 130.4 ps with 19.0 ps of skew. The core clock misses the
-project's working bounds of 60 ps skew and 400 ps insertion, as
-``signoff/pending`` lists.
+``fabric_clk`` after 111.4 to 130.4 ps with 19.0 ps of skew. The core clock missed the
+project's working bounds of 60 ps skew and 400 ps insertion. Release 1.1
+builds the core clock's tree by a plan with SLVT buffers (the physical
+document, section Clock trees). On run ``r14-release``, on the extracted
+block at SS without derates, the route ECO's first session read its sinks
+at 322.4 to 384.1 ps, and at 328.0 to 384.1 ps after its four delay cells
+(their nets not yet routed). ``make clock-tree`` has not yet run on the
+finished block.
 
 Port timing
 -----------
@@ -615,6 +621,11 @@ project's own checks misses its bounds inside the block, as
 pins, outline or timing views given here; the clock insertion is in the
 Liberty views' clock-to-output and setup figures. The routed utilisation
 is 0.540 on both revisions, within its band.
+
+Release 1.1, at the head of ``main``, has not been signed off. Its layout
+run ``r14-release`` has reached the route ECO on the routed block; its
+views have not been written yet, so the views named in this guide are
+release 1.0's where a figure is given.
 
 The shift SDC view in its present form and its read-back have not yet run
 on a routed database. On a stitched database of the CI flow (no clock
