@@ -119,10 +119,21 @@ Time and peak memory are from each stage's log.
        0.528 of cells (``make vt-share`` on ``8_eco_placed.odb``), 1.64 %
        of them SLVT.
    * - route ECO: held route
-     - under way at this record's commit
-     - attempt 1 routed the 286 nets and released 5 held nets; attempt 2's
-       check found 44 markers of the stage (corner spacing on M2 and M3)
-       and released 34 nets; attempt 4 under way at 05:09
+     - about 6,000 by 06:20, unfinished
+     - attempt 1 (from 04:39) routed the 286 nets; the checks after attempts 2,
+       5, 8 and 11 found 44, 19, 17 and 16 markers of the stage, all of
+       them corner spacing (on M2 and M3, one on M4 after attempt 11), and
+       1,062, 587, 282 and 287 that were not the stage's; they released 34,
+       17, 17 and 14 nets; attempt 13 was under way at 06:20, when the session's
+       landing time stopped the run
+
+The held route converges more slowly than ``r12-clock-power``'s (clean
+in 3 attempts), though it started from 286 nets where ``r13-repairs``'
+started from 505. Few of the stage's markers lie on the
+check's tile edges (24 of the 119 corner-spacing markers after attempt 2,
+3 of 36 after attempt 8, on lines 35.91 um apart), so most are taken as
+real. The held route's router does not judge corner spacing against held
+wires, so each attempt can leave new ones that only the check finds.
 
 The stages after the held route (the slew and reroute sessions, the
 threshold-voltage recovery, finishing, GDS and views), the own checks and
