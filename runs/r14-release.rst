@@ -119,13 +119,14 @@ Time and peak memory are from each stage's log.
        0.528 of cells (``make vt-share`` on ``8_eco_placed.odb``), 1.64 %
        of them SLVT.
    * - route ECO: held route
-     - about 6,000 by 06:20, unfinished
+     - about 7,000 by 06:35, unfinished
      - attempt 1 (from 04:39) routed the 286 nets; the checks after attempts 2,
        5, 8 and 11 found 44, 19, 17 and 16 markers of the stage, all of
        them corner spacing (on M2 and M3, one on M4 after attempt 11), and
        1,062, 587, 282 and 287 that were not the stage's; they released 34,
-       17, 17 and 14 nets; attempt 13 was under way at 06:20, when the session's
-       landing time stopped the run
+       17, 17 and 14 nets; the check after attempt 14 found 12 of the
+       stage's (all corner spacing) and 262 others; attempt 15 was under
+       way at 06:35, when the session's end stopped the run
 
 The held route converges more slowly than ``r12-clock-power``'s (clean
 in 3 attempts), though it started from 286 nets where ``r13-repairs``'
