@@ -569,6 +569,13 @@ set ::env(HELD_INPUT) $flow_dir/$eco_input
 set ::env(HELD_OUTPUT) $routed_db
 set ::env(HELD_TAG) eco
 set ::env(ROUTE_THREADS) $eco_threads
+# A held route that a stop ended resumes where its report left it, from the
+# phase (route or check), attempt and database named in HELD_RESUME, with
+# the attempts' files of its folder and the reports of their checks in place
+if {[info exists ::env(HELD_RESUME)]} {
+  lassign $::env(HELD_RESUME) ::env(HELD_PHASE) ::env(HELD_ATTEMPT) ::env(HELD_INPUT)
+  puts "held route resumed: phase $::env(HELD_PHASE), attempt $::env(HELD_ATTEMPT), from $::env(HELD_INPUT)"
+}
 file delete -force $routed_db
 if {[catch {exec openroad -python -exit $flow_scripts/held_route.py \
               >@ stdout 2>@ stderr} message]} {
