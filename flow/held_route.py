@@ -33,7 +33,9 @@
 # in the check phase).
 #
 # Environment: HELD_INPUT (database with the touched nets unrouted),
-# HELD_OUTPUT (database to write), HELD_TAG (name of the reports), and the
+# HELD_OUTPUT (database to write), HELD_TAG (name of the reports),
+# HELD_MAX_ATTEMPTS (24 if not set; a lower count runs the last attempt's
+# path, the patches, on an earlier attempt's database), and the
 # flow's FLOW_HOME and FLOW_DIR. Reports: reports/held_route_TAG.txt, the
 # router's violation report reports/held_route_TAG_drc.rpt and the check's
 # reports reports/held_route_TAG_check*.rpt.
@@ -46,6 +48,9 @@ import time
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import corner_patch  # noqa: E402
 
 started = time.time()
 here = os.path.dirname(os.path.abspath(__file__))
@@ -64,7 +69,7 @@ phase = os.environ.get("HELD_PHASE", "route")
 # each on the base, and 24 to 29 s for their check), so the limit stands at
 # 24: a net that recurs in the checks releases its held neighbours
 # (below), and each such round costs an attempt.
-max_attempts = 24
+max_attempts = int(os.environ.get("HELD_MAX_ATTEMPTS", "24"))
 end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
 tech = Tech()
@@ -81,7 +86,7 @@ if first:
     # An earlier stage's check reports would count as this stage's history
     # (see judge below)
     for name in os.listdir(report_dir):
-        if re.fullmatch(re.escape(f"held_route_{tag}_check") + r"\d+(_all)?\.rpt", name):
+        if re.fullmatch(re.escape(f"held_route_{tag}_check") + r"\d+(_all|_patched\d)?\.rpt", name):
             os.remove(os.path.join(report_dir, name))
 threads = os.environ.get("ROUTE_THREADS") or tcl("set route_threads")
 
@@ -189,6 +194,7 @@ def check_phase():
     """The router's own check on the ECO database around the nets routed in
     this attempt; the nets named in markers that involve this stage's nets
     or cells are released for another attempt."""
+    global source
     tcl(f"read_db {source}")
     block = design.getBlock()
     routed_now = open(nets_file(attempt)).read().split()
@@ -495,9 +501,72 @@ def check_phase():
         odb.write_db(block.getDataBase(), retry)
         note(f"released {len(names)} nets; attempt {attempt + 1} starts from {retry}")
         restart("route", attempt + 1, retry)
-    # Markers left after the last attempt: the database is written and the
-    # stage goes on, so that the block is finished and sign-off's routing
-    # and DRC groups judge them; the report lists them.
+    # Corner-spacing markers left after the last attempt are patched where
+    # a patch fits (flow/corner_patch.py): on run r14-release the releases
+    # of attempts 17 to 19 in the dense spot at the block's left edge each
+    # left as many markers as they routed nets (18 after attempt 19), while
+    # patches on a copy of attempt 19's database cleared 19 of its 21
+    # corner-spacing markers of the stage in two rounds. Each round is
+    # checked; a marker that a patch did not clear has the other net's end
+    # tried first in the next round. Gaps within one net of the stage on
+    # one track are filled in the same rounds. A check over every net of
+    # the stage and every patched net follows.
+    patched_all = set()
+    tried = {}
+    for round_number in (1, 2, 3):
+        corner = []
+        for kind, sources, *where in markers:
+            if kind != "Corner Spacing" or "inst:" in sources:
+                continue
+            names = [find(block, "net", n).getName() for n in re.findall(r"net:(\S+)", sources)]
+            if len(names) != 2 or not set(names) & routed_all:
+                continue
+            box = tuple(round(float(v) * unit) for v in where[:4])
+            key = (where[4],) + box
+            names.sort(key=lambda name: name in tried.get(key, ()))
+            corner.append((names[0], names[1], where[4]) + box)
+        gaps = []
+        for kind, sources, *where in markers:
+            names = re.findall(r"net:(\S+)", sources)
+            if kind != "Metal Spacing" or len(names) != 1 or "inst:" in sources:
+                continue
+            name = find(block, "net", names[0]).getName()
+            if name in routed_all:
+                gaps.append((name, where[4]) + tuple(round(float(v) * unit) for v in where[:4]))
+        filled = corner_patch.fill_gaps(block, gaps, note) if gaps else set()
+        if not corner and not filled:
+            break
+        patched, left, refusals = corner_patch.patch_corners(block, corner, note)
+        patched |= filled
+        note(f"corner patches, round {round_number}: {len(corner)} corner-spacing markers of the stage, "
+             f"{len(corner) - len(left)} patched, {len(left)} left")
+        for line in refusals:
+            note(f"  not patched: {line}")
+        if not patched:
+            break
+        for net_a, net_b, layer_name, *box in corner:
+            tried.setdefault((layer_name,) + tuple(box), set()).update({net_a, net_b} & patched)
+        patched_all |= patched
+        routed_all |= patched
+        source = os.path.join(work_dir, f"patched_{attempt}_{round_number}.odb")
+        odb.write_db(block.getDataBase(), source)
+        markers = run_check(sorted(set(routed_now) | patched_all), f"check{attempt} patched{round_number}")
+        involved, release, keepouts = judge(markers)
+        note(f"check after the patches of round {round_number}: {len(involved)} markers of the stage")
+    if patched_all:
+        markers = run_check(sorted(routed_all), f"check{attempt} all")
+        involved, release, keepouts = judge(markers)
+        others = len(markers) - len(involved) - len(within) - len(between)
+        note(f"check over every net of the stage after the patches: {len(markers)} markers, of which "
+             f"{len(involved)} involve this stage's nets or cells, {len(between)} lie between nets "
+             f"routed clean together, {len(within)} within one net and {others} between other nets")
+        if not involved:
+            shutil.copyfile(source, target)
+            note(f"written: {target}")
+            sys.exit(0)
+    # Markers left: the database is written and the stage goes on, so that
+    # the block is finished and sign-off's routing and DRC groups judge
+    # them; the report lists them.
     shutil.copyfile(source, target)
     note(f"written: {target}")
     note(f"WARNING: {len(involved)} markers of the router's check remain after attempt {attempt} "
