@@ -765,7 +765,7 @@ the nets without wire there, at most 15 passes, and copies their wires into
 the ECO database, checking that each copy decodes as the routed wire did.
 Where the router is left with violations against a held wire, for example
 over a new cell's pin, that net loses its wire and the route starts again
-with it, up to 24 attempts in all (shared with the check below). The held shapes stand in for the wires
+with it, up to 26 attempts in all (shared with the check below). The held shapes stand in for the wires
 only as obstacles: sign-off's DRC on the GDS judges the result.
 
 The repair sessions take their parasitics from ``flow/extract.tcl``, in a
@@ -842,11 +842,32 @@ of the stage are not the stage's, and are counted apart. For the others:
   nets from 7 to 47 over attempts 5 to 13, and the run was stopped; the
   rule now counts only checks in which the net was the stage's own, and
   asks for two;
-- at most 24 attempts (ten before commit 084e8f8, sixteen before commit
-  1732360); markers left after the last are listed in the
-  stage's report and the database is written, so that the block is
-  finished and sign-off's routing and DRC groups judge them (commit
-  a17273a; before it they failed the stage).
+- when the stage's markers of a check and of the check before it all lie
+  in one box of at most 30 um a side (a hot spot), every signal net with
+  a wire within 3 um of that box loses its wire, the clock nets excepted,
+  and the keep-outs inside it are dropped, so that the router lays the
+  spot out afresh and judges all its nets against each other (commit
+  8a5e8d4; on run ``r14-release`` the markers of the checks after
+  attempts 15 and 16 lay in 11.4 by 16.5 um at the block's left edge);
+- a marker between two nets that the same attempt routed, when the router
+  reported that attempt clean, is listed, not released: the router and
+  the check judge the same wires differently there, and on run
+  ``r14-release`` such markers lay on the lines where the check's false
+  tile-edge markers lie (commit 8a5e8d4);
+- at most 26 attempts. After the last, each corner-spacing marker of the
+  stage is patched where a patch fits: one of the two wire ends is drawn
+  on along its track until it runs 5 nm past the other, so that the two
+  ends run side by side at the layer's minimum spacing and neither corner
+  faces the other (``flow/corner_patch.py``). A patch is made only where
+  no other net's metal lies on the same track within the end-to-end
+  spacing ahead, closer than the minimum spacing beside it, or within the
+  corner spacing past its new end. A gap of a few nanometres between two
+  pieces of one net of the stage on one track is filled in the same way.
+  Up to three rounds, each checked, with the other end tried first where
+  a marker stayed; then a check over every net of the stage (commit
+  9986d39). Markers left then are listed in the stage's report and the
+  database is written, so that the block is finished and sign-off's
+  routing and DRC groups judge them.
 
 Releasing the held neighbour of every marker was tried first, on
 r6-release's routed database: 219 nets rerouted gave 122 markers against

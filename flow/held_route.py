@@ -34,7 +34,7 @@
 #
 # Environment: HELD_INPUT (database with the touched nets unrouted),
 # HELD_OUTPUT (database to write), HELD_TAG (name of the reports),
-# HELD_MAX_ATTEMPTS (24 if not set; a lower count runs the last attempt's
+# HELD_MAX_ATTEMPTS (26 if not set; a lower count runs the last attempt's
 # path, the patches, on an earlier attempt's database), and the
 # flow's FLOW_HOME and FLOW_DIR. Reports: reports/held_route_TAG.txt, the
 # router's violation report reports/held_route_TAG_drc.rpt and the check's
@@ -67,9 +67,11 @@ phase = os.environ.get("HELD_PHASE", "route")
 # could no longer release).
 # Late attempts route a few nets in a cut scratch database (87 to 171 s
 # each on the base, and 24 to 29 s for their check), so the limit stands at
-# 24: a net that recurs in the checks releases its held neighbours
-# (below), and each such round costs an attempt.
-max_attempts = int(os.environ.get("HELD_MAX_ATTEMPTS", "24"))
+# 26: a net that recurs in the checks releases its held neighbours
+# (below), and each such round costs an attempt. (At 24, run r14-release's
+# last attempt left a short against a held net that it could no longer
+# release.)
+max_attempts = int(os.environ.get("HELD_MAX_ATTEMPTS", "26"))
 end_iteration = int(os.environ.get("HELD_END_ITER", "15"))
 
 tech = Tech()
