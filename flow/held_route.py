@@ -515,6 +515,7 @@ def check_phase():
     # the stage and every patched net follows.
     patched_all = set()
     tried = {}
+    gaps_filled = set()
     for round_number in (1, 2, 3):
         corner = []
         for kind, sources, *where in markers:
@@ -533,8 +534,12 @@ def check_phase():
             if kind != "Metal Spacing" or len(names) != 1 or "inst:" in sources:
                 continue
             name = find(block, "net", names[0]).getName()
-            if name in routed_all:
-                gaps.append((name, where[4]) + tuple(round(float(v) * unit) for v in where[:4]))
+            gap = (name, where[4]) + tuple(round(float(v) * unit) for v in where[:4])
+            # A gap that an earlier round filled and the check still
+            # reports is one of the check's false markers
+            if name in routed_all and gap not in gaps_filled:
+                gaps.append(gap)
+        gaps_filled.update(gaps)
         filled = corner_patch.fill_gaps(block, gaps, note) if gaps else set()
         if not corner and not filled:
             break
