@@ -567,12 +567,15 @@ if {$eco_mode eq "slew"} {
 set routed_db $flow_dir/[file rootname $eco_output]_routed.odb
 set ::env(HELD_INPUT) $flow_dir/$eco_input
 set ::env(HELD_OUTPUT) $routed_db
-set ::env(HELD_TAG) eco
+# The reroute session's reports and attempts stand apart from the route
+# session's, which they would otherwise replace
+set ::env(HELD_TAG) [expr {$eco_mode eq "reroute" ? "eco_reroute" : "eco"}]
 set ::env(ROUTE_THREADS) $eco_threads
-# A held route that a stop ended resumes where its report left it, from the
-# phase (route or check), attempt and database named in HELD_RESUME, with
+# A held route of the route session that a stop ended resumes where its
+# report left it, from the phase (route or check), attempt and database
+# named in HELD_RESUME (the reroute session starts afresh), with
 # the attempts' files of its folder and the reports of their checks in place
-if {[info exists ::env(HELD_RESUME)]} {
+if {$eco_mode eq "route" && [info exists ::env(HELD_RESUME)]} {
   lassign $::env(HELD_RESUME) ::env(HELD_PHASE) ::env(HELD_ATTEMPT) ::env(HELD_INPUT)
   puts "held route resumed: phase $::env(HELD_PHASE), attempt $::env(HELD_ATTEMPT), from $::env(HELD_INPUT)"
 }
