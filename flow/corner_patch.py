@@ -41,10 +41,14 @@ OVERLAP = 5
 MAX_GAP = CORNER_SPACING
 
 
-def wire_rects(wire, layer_name):
-    """The wire's metal on one layer as rectangles, as odb draws it:
-    segments with their end extensions, via pads and the router's patches"""
-    out = []
+def wire_shapes(wire):
+    """The wire's shapes as odb's own shape iterator draws them: ("rect",
+    layer, (x1, y1, x2, y2)) for segments (ends extended by half the width
+    or by the stated extension, wrong-way width across the preferred
+    direction), for colinear points and for rectangles relative to the
+    last point, and ("via", via, (x, y)) for vias at the point. Raises
+    ValueError on what it does not handle (diagonal segments, coloured
+    wires, other opcodes)."""
     dec = D()
     dec.begin(wire)
     layer = None
@@ -57,7 +61,7 @@ def wire_rects(wire, layer_name):
     while True:
         op = dec.next()
         if op == D.END_DECODE:
-            return out
+            return
         if op in (D.PATH, D.SHORT, D.VWIRE):
             layer = dec.getLayer()
             points = 0
@@ -83,66 +87,99 @@ def wire_rects(wire, layer_name):
                 prev, prev_ext = (x, y), ext
                 continue
             if (x, y) == prev:
+                # A colinear point: an extension starts a new segment, a
+                # point after an extension cancels it, else a square
                 if ext is not None:
                     prev_ext = ext
                 elif prev_ext is not None:
                     prev_ext = None
-                elif layer.getName() == layer_name:
-                    out.append((x - half, y - half, x + half, y + half))
+                else:
+                    yield "rect", layer, (x - half, y - half, x + half, y + half)
                 continue
-            px, py = prev
+            (px, py) = prev
             e1 = half if prev_ext is None else prev_ext
             e2 = half if ext is None else ext
-            if layer.getName() == layer_name:
-                if py == y:
-                    w = half
-                    if not has_rule and layer.getDirection() == "VERTICAL":
-                        w = layer.getWrongWayWidth() // 2
-                    out.append((min(px, x) - (e1 if px < x else e2), y - w,
-                                max(px, x) + (e2 if px < x else e1), y + w))
+            direction = layer.getDirection()
+            if py == y:
+                w = half
+                if not has_rule and direction == "VERTICAL":
+                    w = layer.getWrongWayWidth() // 2
+                if px < x:
+                    yield "rect", layer, (px - e1, y - w, x + e2, y + w)
                 else:
-                    w = half
-                    if not has_rule and layer.getDirection() == "HORIZONTAL":
-                        w = layer.getWrongWayWidth() // 2
-                    out.append((x - w, min(py, y) - (e1 if py < y else e2),
-                                x + w, max(py, y) + (e2 if py < y else e1)))
+                    yield "rect", layer, (x - e2, y - w, px + e1, y + w)
+            elif px == x:
+                w = half
+                if not has_rule and direction == "HORIZONTAL":
+                    w = layer.getWrongWayWidth() // 2
+                if py < y:
+                    yield "rect", layer, (x - w, py - e1, x + w, y + e2)
+                else:
+                    yield "rect", layer, (x - w, y - e2, x + w, py + e1)
+            else:
+                raise ValueError("diagonal segment")
             prev, prev_ext = (x, y), ext
         elif op in (D.VIA, D.TECH_VIA):
             via = dec.getVia() if op == D.VIA else dec.getTechVia()
+            yield "via", via, prev
             junctions[dec.getJunctionId()] = prev
-            for box in via.getBoxes():
-                box_layer = box.getTechLayer()
-                if box_layer is not None and box_layer.getName() == layer_name:
-                    out.append((prev[0] + box.xMin(), prev[1] + box.yMin(),
-                                prev[0] + box.xMax(), prev[1] + box.yMax()))
             layer = dec.getLayer()
             if not has_rule:
                 half = layer.getWidth() // 2
             prev_ext = None
         elif op == D.RECT:
             index = dec.getJunctionId()
-            d = [wire.getData(index + k) for k in range(4)]
-            if layer.getName() == layer_name:
-                out.append((prev[0] + d[0], prev[1] + d[1], prev[0] + d[2], prev[1] + d[3]))
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            yield "rect", layer, (prev[0] + dx1, prev[1] + dy1, prev[0] + dx2, prev[1] + dy2)
+        elif op in (D.ITERM, D.BTERM):
+            continue
+        else:
+            raise ValueError(f"wire opcode {op} not handled")
+        if dec.getColor() is not None:
+            raise ValueError("coloured wire, not handled")
 
 
-def wire_box(wire):
-    xs, ys = [], []
+def wire_rects(wire, layer_name):
+    """The wire's metal on one layer as rectangles: segments, via pads and
+    the router's patches"""
+    out = []
+    for kind, what, where in wire_shapes(wire):
+        if kind == "rect":
+            if what.getName() == layer_name:
+                out.append(where)
+            continue
+        for box in what.getBoxes():
+            box_layer = box.getTechLayer()
+            if box_layer is not None and box_layer.getName() == layer_name:
+                out.append((where[0] + box.xMin(), where[1] + box.yMin(),
+                            where[0] + box.xMax(), where[1] + box.yMax()))
+    return out
+
+
+def wire_points(wire):
+    """The wire's points in order, with None where a path starts"""
     dec = D()
     dec.begin(wire)
     while True:
         op = dec.next()
         if op == D.END_DECODE:
-            break
-        if op == D.POINT:
-            x, y = dec.getPoint()
+            return
+        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+            yield None
+        elif op == D.POINT:
+            yield dec.getPoint()
         elif op == D.POINT_EXT:
-            x, y, _ = dec.getPoint_ext()
-        else:
-            continue
-        xs.append(x)
-        ys.append(y)
-    return (min(xs), min(ys), max(xs), max(ys)) if xs else None
+            yield dec.getPoint_ext()[:2]
+
+
+def wire_box(wire):
+    """Bounding box of a wire's points"""
+    points = [p for p in wire_points(wire) if p is not None]
+    if not points:
+        return None
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return (min(xs), min(ys), max(xs), max(ys))
 
 
 def meets(a, b):

@@ -142,50 +142,24 @@ def nets_file(number):
     return os.path.join(work_dir, f"attempt_{number}_nets.txt")
 
 
-def wire_box(wire):
-    """Bounding box of a wire's points"""
-    xs, ys = [], []
-    dec = D()
-    dec.begin(wire)
-    while True:
-        op = dec.next()
-        if op == D.END_DECODE:
-            break
-        if op == D.POINT:
-            x, y = dec.getPoint()
-        elif op == D.POINT_EXT:
-            x, y, _ = dec.getPoint_ext()
-        else:
-            continue
-        xs.append(x)
-        ys.append(y)
-    return (min(xs), min(ys), max(xs), max(ys)) if xs else None
+wire_box = corner_patch.wire_box
 
 
 def wire_meets(wire, window):
     """Whether any segment or via of a wire lies within the window (x1, y1,
     x2, y2), taken by the points that bound it"""
     w1, w2, w3, w4 = window
-    dec = D()
-    dec.begin(wire)
     previous = None
-    while True:
-        op = dec.next()
-        if op == D.END_DECODE:
-            return False
-        if op in (D.PATH, D.JUNCTION, D.SHORT, D.VWIRE):
+    for point in corner_patch.wire_points(wire):
+        if point is None:
             previous = None
             continue
-        if op == D.POINT:
-            x, y = dec.getPoint()
-        elif op == D.POINT_EXT:
-            x, y, _ = dec.getPoint_ext()
-        else:
-            continue
+        x, y = point
         a = previous or (x, y)
         if min(a[0], x) <= w3 and max(a[0], x) >= w1 and min(a[1], y) <= w4 and max(a[1], y) >= w2:
             return True
         previous = (x, y)
+    return False
 
 
 MARKER = re.compile(r"violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - "
@@ -648,104 +622,19 @@ def add_rect(swire, layer, x1, y1, x2, y2):
 
 def hold(net):
     """Turn a net's wire into special wires, shape by shape, as odb's own
-    shape iterator draws them (segment ends extended by half the width or
-    by the stated extension, wrong-way width across the preferred
-    direction, rectangles relative to the last point, vias at the point)"""
+    shape iterator draws them (corner_patch.wire_shapes)"""
     wire = net.getWire()
     swire = odb.dbSWire.create(net, "ROUTED")
-    dec = D()
-    dec.begin(wire)
-    layer = None
-    points = 0
-    prev = None
-    prev_ext = None
-    half = 0
-    has_rule = False
-    junctions = {}
     shapes = 0
-    while True:
-        op = dec.next()
-        if op == D.END_DECODE:
-            break
-        if op in (D.PATH, D.SHORT, D.VWIRE):
-            layer = dec.getLayer()
-            points = 0
-            half = layer.getWidth() // 2
-        elif op == D.JUNCTION:
-            layer = dec.getLayer()
-            prev = junctions[dec.getJunctionValue()]
-            prev_ext = None
-            points = 0
-            half = layer.getWidth() // 2
-        elif op == D.RULE:
-            half = dec.getRule().getWidth() // 2
-            has_rule = True
-        elif op in (D.POINT, D.POINT_EXT):
-            if op == D.POINT:
-                x, y = dec.getPoint()
-                ext = None
+    try:
+        for kind, what, where in corner_patch.wire_shapes(wire):
+            if kind == "rect":
+                add_rect(swire, what, *where)
             else:
-                x, y, ext = dec.getPoint_ext()
-            junctions[dec.getJunctionId()] = (x, y)
-            points += 1
-            if points == 1:
-                prev, prev_ext = (x, y), ext
-                continue
-            if (x, y) == prev:
-                # A colinear point: an extension starts a new segment, a
-                # point after an extension cancels it, else a square
-                if ext is not None:
-                    prev_ext = ext
-                elif prev_ext is not None:
-                    prev_ext = None
-                else:
-                    add_rect(swire, layer, x - half, y - half, x + half, y + half)
-                    shapes += 1
-                continue
-            (px, py) = prev
-            e1 = half if prev_ext is None else prev_ext
-            e2 = half if ext is None else ext
-            direction = layer.getDirection()
-            if py == y:
-                w = half
-                if not has_rule and direction == "VERTICAL":
-                    w = layer.getWrongWayWidth() // 2
-                if px < x:
-                    add_rect(swire, layer, px - e1, y - w, x + e2, y + w)
-                else:
-                    add_rect(swire, layer, x - e2, y - w, px + e1, y + w)
-            elif px == x:
-                w = half
-                if not has_rule and direction == "HORIZONTAL":
-                    w = layer.getWrongWayWidth() // 2
-                if py < y:
-                    add_rect(swire, layer, x - w, py - e1, x + w, y + e2)
-                else:
-                    add_rect(swire, layer, x - w, y - e2, x + w, py + e1)
-            else:
-                fail(f"{net.getName()}: diagonal segment")
+                odb.dbSBox.create(swire, what, where[0], where[1], "NONE")
             shapes += 1
-            prev, prev_ext = (x, y), ext
-        elif op in (D.VIA, D.TECH_VIA):
-            via = dec.getVia() if op == D.VIA else dec.getTechVia()
-            odb.dbSBox.create(swire, via, prev[0], prev[1], "NONE")
-            junctions[dec.getJunctionId()] = prev
-            layer = dec.getLayer()
-            if not has_rule:
-                half = layer.getWidth() // 2
-            prev_ext = None
-            shapes += 1
-        elif op == D.RECT:
-            index = dec.getJunctionId()
-            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
-            add_rect(swire, layer, prev[0] + dx1, prev[1] + dy1, prev[0] + dx2, prev[1] + dy2)
-            shapes += 1
-        elif op in (D.ITERM, D.BTERM):
-            continue
-        else:
-            fail(f"{net.getName()}: wire opcode {op} not handled")
-        if dec.getColor() is not None:
-            fail(f"{net.getName()}: coloured wire, not handled")
+    except ValueError as error:
+        fail(f"{net.getName()}: {error}")
     net.setSpecial()
     odb.dbWire.destroy(wire)
     return shapes
