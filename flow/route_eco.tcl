@@ -76,6 +76,16 @@ set route_hold_margin 6.0
 # merged and new nets, which the session does not see.
 set route_slew_margin 5
 set route_cap_margin 5
+# Clock pins: sign-off bounds the slew at the registers' and macros' clock
+# pins at TT (60 ps, the specification's clock_slew_ps). This session times
+# SS, where r14-release's slowest clock pins were 5 to 8 % slower than at
+# TT (78.9 against 75.2 ps at u_sequencer/pass_start_q_reg/CLK), so its bar
+# is 58 ps at SS, about 54 ps at TT. The pins over it on one clock net, in
+# groups of pins within 15 um (Manhattan) of the group's first, get a clock
+# buffer of this cell each, at the group's centre, which drives them.
+set route_clock_slew_bar 58.0
+set route_clock_slew_buffer BUFx6f_ASAP7_75t_SL
+set route_clock_slew_reach 15
 if {[info exists ::env(ECO_THREADS)]} {
   set eco_threads $::env(ECO_THREADS)
 } else {
@@ -512,9 +522,10 @@ if {$eco_mode in {shift func}} {
 # and routes them again, and a longer new wire can take a net over the slew
 # limit after the sessions that repair slew (r12-clock-power: six pins of a
 # 111-load net at 321.7 ps at FF). This session extracts the routed block and
-# buffers every net over the slew bar. Their nets lose their wires for the
-# reroute session, which is the route session again. With nothing over the
-# bar the database passes on unchanged.
+# buffers every net over the slew bar, and every clock net with pins over
+# the clock-slew bar. Their nets lose their wires for the reroute session,
+# which is the route session again. With nothing over either bar the
+# database passes on unchanged.
 if {$eco_mode eq "slew"} {
   set_thread_count $flow_threads
   open_eco_session $flow_dir/$eco_input $sdc_func $flow_dir/8_eco_slew_input.spef
@@ -526,6 +537,78 @@ if {$eco_mode eq "slew"} {
   set before [cell_state]
   global_route -start_incremental
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+
+  # Clock pins over the clock-slew bar (route_clock_slew_bar): repair_design
+  # leaves clock nets alone. On r14-release the clock pins over sign-off's
+  # limit sat at the far end of long leaf wires (58 um from a BUFx12f leaf
+  # buffer of the stitching stage to u_sequencer/pass_start_q_reg, 45 um
+  # from a macro-clock delay buffer to u_output/u_result_ram1/u_macro).
+  source [file join $flow_scripts clock_network.tcl]
+  set clock_slew_buffers 0
+  foreach name [dict keys [dict get [clock_network] nets]] {
+    set net [$block findNet $name]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {!([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew eq "NaN"} {
+        error "no slew at clock pin [get_full_name $pin]"
+      }
+      if {$slew > $route_clock_slew_bar} {
+        lappend far $iterm
+        puts "clock pin over the clock-slew bar: [get_full_name $pin] [format %.1f $slew] ps on $name"
+      }
+    }
+    # The pins in groups, each within route_clock_slew_reach of its first
+    # pin (r14-release: three registers of one leaf net 28 um from their
+    # buffer and a fourth 38 um from them), and a buffer for each group
+    set groups {}
+    foreach iterm $far {
+      set box [[$iterm getInst] getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $groups $g] gx gy members
+        if {abs($cx - $gx) + abs($cy - $gy) <= $route_clock_slew_reach * [$block getDbUnitsPerMicron]} {
+          lset groups $g [list $gx $gy [concat $members [list [list $iterm $cx $cy]]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $cx $cy [list [list $iterm $cx $cy]]]
+      }
+    }
+    foreach group $groups {
+      set members [lindex $group 2]
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      set index [incr clock_slew_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $route_clock_slew_buffer] "clock_slew$index"]
+      set new_net [odb::dbNet_create $block "clock_slew${index}_net"]
+      $new_net setSigType CLOCK
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      puts "clock buffer clock_slew$index ($route_clock_slew_buffer) drives [llength $members] pins of $name"
+    }
+  }
+  puts "clock buffers for slew: $clock_slew_buffers"
 
   legalise_changed $before
 
