@@ -126,7 +126,11 @@ synthesis, floorplan, scan and placement alone.
 A folder built before the stamps existed gets them with ``make stamps
 FLOW_DIR=...``, which runs nothing and takes every product in the folder as
 made by the checkout's own scripts, so it is only for a folder that the
-checkout did make.
+checkout did make. A stamp names the key of the stage before it, not the
+content of its product, so after a stage has been run again by hand (a
+session of the route ECO, say) the stamps of the stages after it still
+match: delete them before ``make``, and never run ``make stamps`` over
+them (run ``r14-release``'s record).
 
 Continuous integration
 ======================

@@ -748,8 +748,17 @@ The held route can release a held net beside one of its markers and route
 it again, and the longer wire can take that net over the slew limit after
 the repair sessions have run. A slew session therefore extracts the routed
 block once more and buffers every net over the slew bar (the limit less
-5 %), and a reroute session routes those nets in the same way. When nothing
-is over the bar the database passes through both unchanged.
+5 %), and a reroute session routes those nets in the same way. The same
+session buffers the clock pins of registers and macros whose slew at SS
+is over 58 ps: sign-off bounds that slew at TT (60 ps), where the slowest
+clock pins of run ``r14-release`` were 5 to 8 % faster than at SS, and no
+other stage times it, since the repairs leave clock nets alone. Such pins
+on one clock net, in groups within 15 um of the group's first pin, get a
+BUFx6f (SLVT) each at the group's centre, which drives them. On
+``r14-release`` that took the two pins over the limit (75.2 ps at TT, at
+the ends of a 58 um leaf wire and a 45 um macro-clock wire) and 15 more
+over the bar onto 5 buffers. When nothing is over either bar the database
+passes through both sessions unchanged.
 
 A plain incremental ``detailed_route`` lays out every net that has guides
 again, and with the routed nets' guides set aside it takes their wires as

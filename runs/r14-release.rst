@@ -118,34 +118,276 @@ Time and peak memory are from each stage's log.
        no hold buffer taken out; 286 nets to route. The rows then held
        0.528 of cells (``make vt-share`` on ``8_eco_placed.odb``), 1.64 %
        of them SLVT.
-   * - route ECO: held route
-     - about 7,000 by 06:35, unfinished
-     - attempt 1 (from 04:39) routed the 286 nets; the checks after attempts 2,
-       5, 8 and 11 found 44, 19, 17 and 16 markers of the stage, all of
-       them corner spacing (on M2 and M3, one on M4 after attempt 11), and
-       1,062, 587, 282 and 287 that were not the stage's; they released 34,
-       17, 17 and 14 nets; the check after attempt 14 found 12 of the
-       stage's (all corner spacing) and 262 others; attempt 15 was under
-       way at 06:35, when the session's end stopped the run
+   * - route ECO: held route, attempts 1 to 16
+     - about 7,000 to attempt 15, in the session that ended at 06:45
+     - attempt 1 (from 04:39) routed the 286 nets; the checks after attempts
+       2, 5, 8, 11, 13, 15 and 16 found 44, 19, 17, 16, 12, 13 and 10
+       markers of the stage, all corner spacing (on M2 and M3, one on M4
+       after attempt 11); the session's end stopped attempt 17
+   * - route ECO: held route, from the check of attempt 16
+     - see below
+     - the hot-spot release at the checks after attempts 16 and 22 (1,447
+       and 3,348 nets), the usual releases in between, 26 attempts; after
+       the last, its 18 corner-spacing markers of the stage patched in one
+       round; the check over all 3,655 nets of the stage then found none of
+       the stage's markers (34 within one net and 1,030 between other nets,
+       most of them on the check's tile-edge lines). The route session that
+       ran attempts 25 and 26 took 1,141 s, with a peak of 38.0 GB
 
-The held route converges more slowly than ``r12-clock-power``'s (clean
-in 3 attempts), though it started from 286 nets where ``r13-repairs``'
-started from 505. Few of the stage's markers lie on the
-check's tile edges (24 of the 119 corner-spacing markers after attempt 2,
-3 of 36 after attempt 8, on lines 35.91 um apart), so most are taken as
-real. The held route's router does not judge corner spacing against held
-wires, so each attempt can leave new ones that only the check finds.
+Held route
+==========
 
-The stages after the held route (the slew and reroute sessions, the
-threshold-voltage recovery, finishing, GDS and views), the own checks and
-sign-off had not run when this record was written, and the clip-drop
-revision had not been built on this base.
+The stage's markers of every check from attempt 2 on lay partly in one
+spot at the block's left edge (x 4 to 16 um, y 147 to 167 um, round the
+repairs' nets ``net4655`` to ``net4694``), and those of the checks after
+attempts 15 and 16 lay there alone. Each release moved a corner from one
+held wire to the next. Commit 8a5e8d4 added the hot-spot release (the
+physical document, section Routing), and the route session was started
+again with ``HELD_RESUME`` at the check of attempt 16 on ``attempt_16.odb``,
+with the products and reports of attempts 1 to 16 in place and
+``ROUTE_ECO_MODES`` set to the route, slew and reroute sessions (the
+trim, shift and functional sessions' products were this run's). The rules
+that commits 8a5e8d4 to 8914e6f added take effect at the check of attempt
+16 or later: the hot-spot rule needs the stage's markers of two checks in
+a row in one box of 30 um (the checks after attempts 2 to 15 each had
+markers far apart), the checks after attempts 2 to 16 had no marker
+between two nets routed clean together, and the patches come after the
+last attempt. A run from the first attempt with the committed scripts
+should therefore repeat attempts 1 to 16 (runs repeat exactly at a fixed
+thread count); that has not been run. Held-route reports of the later
+attempts:
+
+.. code-block:: text
+
+   check16: 15 nets, area (1.349 147.347) - (17.893 167.779) um in 1 strips
+   check markers: 18, of which 10 involve this stage's nets or cells (Corner Spacing/M2 8, Corner Spacing/M3 2); 8 lie between other nets and cells and are not this stage's
+   hot spot: the stage's markers of this check and the one before lie in (4.420 149.130) - (14.863 165.073) um; 1447 nets with wires within 3 um of it released, 0 keep-outs 
+   released 1447 nets; attempt 17 starts from held_route_eco/released_16.odb
+   attempt 17, input: held_route_eco/released_16.odb
+   nets to route: 1447
+   routing violations: 0
+   routed after 585 s
+   check17: 1447 nets, area (1.277 122.705) - (65.485 190.045) um in 1 strips
+   check markers: 167, of which 18 involve this stage's nets or cells (Corner Spacing/M2 10, Corner Spacing/M3 8); 143 lie between other nets and cells and are not this stag
+   released 14 nets; attempt 18 starts from held_route_eco/released_17.odb
+   attempt 18, input: held_route_eco/released_17.odb
+   nets to route: 14
+   routing violations: 14
+   routed after 537 s
+   held nets in the violations: 4 _021477_ _022808_ net4668 net4670
+   released 4 held nets; attempt 19 starts from held_route_eco/retry_18.odb
+   attempt 19, input: held_route_eco/retry_18.odb
+   nets to route: 18
+   routing violations: 0
+   routed after 199 s
+   check19: 18 nets, area (3.365 122.705) - (33.643 181.477) um in 1 strips
+   check markers: 70, of which 18 involve this stage's nets or cells (Corner Spacing/M2 9, Corner Spacing/M3 9); 43 lie between other nets and cells and are not this stage's
+   released 21 nets; attempt 20 starts from held_route_eco/released_19.odb
+   attempt 20, input: held_route_eco/released_19.odb
+   nets to route: 21
+   routing violations: 5
+   routed after 532 s
+   held nets in the violations: 3 _016531_ _021476_ net4677
+   released 3 held nets; attempt 21 starts from held_route_eco/retry_20.odb
+   attempt 21, input: held_route_eco/retry_20.odb
+   nets to route: 24
+   routing violations: 1
+   routed after 270 s
+   held nets in the violations: 0 
+   released 0 held nets; attempt 22 starts from held_route_eco/retry_21.odb
+   attempt 22, input: held_route_eco/retry_21.odb
+   nets to route: 24
+   routing violations: 0
+   routed after 206 s
+   check22: 24 nets, area (1.385 145.295) - (33.265 178.975) um in 1 strips
+   check markers: 65, of which 24 involve this stage's nets or cells (Corner Spacing/M2 17, Corner Spacing/M3 7); 28 lie between other nets and cells and are not this stage'
+   hot spot: the stage's markers of this check and the one before lie in (3.978 147.448) - (27.000 172.592) um; 3348 nets with wires within 3 um of it released, 19 keep-outs
+   released 3348 nets; attempt 23 starts from held_route_eco/released_22.odb
+   attempt 23, input: held_route_eco/released_22.odb
+   nets to route: 3348
+   routing violations: 0
+   routed after 1097 s
+   check23: 3348 nets, area (1.295 118.925) - (85.501 223.633) um in 1 strips
+   check markers: 337, of which 38 involve this stage's nets or cells (Corner Spacing/M2 7, Corner Spacing/M3 30, Lef58EolKeepOut/M2 1); 263 lie between other nets and cells
+   released 35 nets; attempt 24 starts from held_route_eco/released_23.odb
+   attempt 24, input: held_route_eco/released_23.odb
+   nets to route: 35
+   routing violations: 1
+   routed after 363 s
+   held nets in the violations: 1 net2583
+   check24: 35 nets, area (1.889 118.925) - (69.265 223.597) um in 1 strips
+   check markers: 227, of which 22 involve this stage's nets or cells (Corner Spacing/M2 5, Corner Spacing/M3 15, Lef58EolKeepOut/M2 1, Short/M2 1); 176 lie between other ne
+   corner patches, round 1: 20 corner-spacing markers of the stage, 20 patched, 0 left
+   check24 patched1: 54 nets, area (1.295 118.385) - (69.265 223.597) um in 1 strips
+   check after the patches of round 1: 2 markers of the stage
+   corner patches, round 2: 1 corner-spacing markers of the stage, 1 patched, 0 left
+   check24 patched2: 55 nets, area (1.295 118.385) - (69.265 223.597) um in 1 strips
+   check after the patches of round 2: 1 markers of the stage
+   corner patches, round 3: 0 corner-spacing markers of the stage, 0 patched, 0 left
+   check24 patched3: 55 nets, area (1.295 118.385) - (69.265 223.597) um in 1 strips
+   check after the patches of round 3: 1 markers of the stage
+   check24 all: 3652 nets, area (1.295 12.452) - (233.137 229.012) um in 6 strips
+   attempt 25, input: held_route_eco/retry_24.odb
+   nets to route: 36
+   routing violations: 0
+   routed after 259 s
+   check25: 36 nets, area (1.889 118.925) - (69.265 223.597) um in 1 strips
+   check markers: 226, of which 21 involve this stage's nets or cells (Corner Spacing/M2 7, Corner Spacing/M3 13, Lef58EolKeepOut/M2 1); 176 lie between other nets and cells
+   released 34 nets; attempt 26 starts from held_route_eco/released_25.odb
+   attempt 26, input: held_route_eco/released_25.odb
+   nets to route: 34
+   routing violations: 0
+   routed after 268 s
+   check26: 34 nets, area (1.295 118.385) - (69.553 183.097) um in 1 strips
+   check markers: 133, of which 18 involve this stage's nets or cells (Corner Spacing/M2 10, Corner Spacing/M3 8); 81 lie between other nets and cells and are not this stage
+   corner patches, round 1: 18 corner-spacing markers of the stage, 18 patched, 0 left
+   check26 patched1: 45 nets, area (1.295 118.385) - (69.553 183.097) um in 1 strips
+   check after the patches of round 1: 0 markers of the stage
+   check26 all: 3655 nets, area (1.295 12.452) - (233.137 229.012) um in 6 strips
+   check over every net of the stage after the patches: 1064 markers, of which 0 involve this stage's nets or cells, 0 lie between nets routed clean together, 34 within one 
+   written: 8_eco_routed_routed.odb
+
+A first try of the hot-spot rule released only the nets whose wires lay
+wholly within the window (1,231 nets): the check after that attempt found
+13 markers of the stage inside the window, each against a held net that
+passed through it. That try was stopped, its report lines kept apart,
+and the rule changed to release every net with a wire in the window; the
+run was started again at the check of attempt 16. The keep-outs file
+then already lacked the 26 keep-outs in the window that the first try
+had dropped, so the second try's report says 0 were dropped; both tries
+drop the same ones.
+
+The run's first go at the last attempt, with 24 attempts, ended in a short
+on M2 between ``net3203`` (routed in attempt 24) and the held
+``net2583``, which the router reported and the last attempt could no
+longer release; its patches (20 corner-spacing markers of the stage, all
+patched in two rounds) did not touch the short. That go was stopped in its final check, commit daf944b raised the
+limit to 26, and the route was started again at attempt 25 from
+``released_23.odb`` with ``net2583``'s wire removed, as the route phase of
+attempt 24 does when it is below the limit.
+
+The slew session that followed found no net over the slew bar (0 cells
+changed, 0 nets to route, 247 s). The reroute session, started by the same
+make, took up ``HELD_RESUME`` as well and began attempt 25 again on the
+route session's retry database; it was stopped within a minute and run
+alone (``ROUTE_ECO_MODES=reroute``, no ``HELD_RESUME``), where it found
+no net to route and wrote ``8_eco.odb`` unchanged (22 s). Its held route
+had written over the route session's report, which was put back from a
+copy (commit 8829424 gives the reroute session reports of its own and
+keeps ``HELD_RESUME`` to the route session). ``make stamps`` then wrote
+the route ECO's stamp with the committed scripts and the default
+``ROUTE_ECO_MODES``.
+
+Most markers that the checks list within one net of the stage or between
+other nets lie on the check's false tile-edge lines: filling five such
+gaps within one net (``net2576`` at x = 7.992 um, ``_020589_`` and
+``net2569`` at y = 147.600 um, ``_015359_``, ``_017561_``) left the same
+markers in the next check.
+
+First finish and sign-off
+=========================
+
+``make gds views`` then ran the threshold-voltage recovery, finishing, GDS
+and views (10:09 to 10:40). Finishing reported, on the extracted block:
+
+.. code-block:: text
+
+   SS   func  setup WNS     15.3 ps  TNS        0.0 ps  hold WNS     29.0 ps  TNS        0.0 ps
+   FF   func  setup WNS    240.9 ps  TNS        0.0 ps  hold WNS      5.1 ps  TNS        0.0 ps
+
+The own checks on ``9_final.odb`` passed (``make -k -j2 scan-shift
+SCAN_DB=build/flow/9_final.odb clock-tree vt-share xcheck views-check``,
+10:41 to 11:19):
+
+.. code-block:: text
+
+   PASS SS core_clk skew over 15927 sinks: 55.0 ps (limit 60.0 ps)
+   PASS SS core_clk insertion max: 345.6 ps (limit 400.0 ps)
+   PASS SLVT share: 1.64 % of cells (limit 28 %)
+   PASS utilisation: 0.528, 20075.8 um2 of cells in 38056.7 um2 of rows (band 0.52 to 0.54)
+   VIEWS CHECK shift PASS
+   SCAN SHIFT PASS (16 chains, 16137 flops)
+
+``signoff run signoff/chakwal_dea.toml -j 8 -D flow=build/flow --record``
+(10:40 to 11:44) gave SIGNOFF FAIL: routing (6 of 6), DRC, LVS, equivalence,
+slack (42 of 42), corners, IR and the rest passed, and three groups did not:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 1057 s
+           fail pending/slew/func/FF: nothing fails under the pending row chakwal_dea:electrical:slew/func/FF: remove the row
+   FAIL  clocks       14 of 16 items passed, 1700 s
+           fail slew/func/TT: 75.24 ps (at most 60), u_sequencer/pass_start_q_reg/CLK; 2 of 16153 pins over
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail cell_power_mw: 11.491 (at most 10)
+   figures: ... power_mw=70.773 period_ns=1.0172 setup_slack_ns=0.015326 hold_slack_ns=0.005145 ... cell_power_mw=11.491
+
+The slew rows of ``r12-clock-power`` came out of ``signoff/pending``. The
+two clock pins over the limit at TT (75.2 ps at
+``u_sequencer/pass_start_q_reg/CLK`` and 74.8 ps at the clock pin of
+``u_output/u_result_ram1/u_macro``) sat at the far end of long leaf wires:
+58 um from the stitching stage's leaf buffer of twelve ungated registers,
+and 45 um from a macro-clock delay buffer. No stage of the flow timed the
+clock pins' slew.
+
+Clock-pin slew repair
+=====================
+
+The route ECO's slew session now also buffers clock pins over a bar of
+58 ps at SS (about 54 ps at TT; the slowest clock pins were 5 to 8 % slower
+at SS than at TT in this sign-off), one BUFx6f (SLVT) for each group of
+such pins on a net within 15 um of each other. It ran by hand on the
+routed block (``ECO_MODE=slew ECO_INPUT=8_eco_slew.odb``, that file being
+the route session's output, which the first slew session had passed on
+unchanged):
+
+.. code-block:: text
+
+   clock pin over the clock-slew bar: u_output/u_result_ram1/u_macro/clk 78.7 ps on delaynet_7_core_clk
+   clock buffer clock_slew1 (BUFx6f_ASAP7_75t_SL) drives 1 pins of delaynet_7_core_clk
+   clock pin over the clock-slew bar: u_fft/u_twiddle3/part_re[0][18]_reg/CLK 58.0 ps on clknet_3_3_0__062110__copy1
+   clock buffer clock_slew2 (BUFx6f_ASAP7_75t_SL) drives 1 pins of clknet_3_3_0__062110__copy1
+   clock pin over the clock-slew bar: u_solver/raw_record_q[262]_reg/CLK 62.1 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[259]_reg/CLK 62.2 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[376]_reg/CLK 62.4 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[328]_reg/CLK 62.5 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[359]_reg/CLK 61.7 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[327]_reg/CLK 61.2 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[331]_reg/CLK 61.0 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[321]_reg/CLK 61.1 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[260]_reg/CLK 60.9 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[329]_reg/CLK 60.9 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[324]_reg/CLK 60.1 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[344]_reg/CLK 59.3 ps on clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_solver/raw_record_q[375]_reg/CLK 58.3 ps on clknet_3_2__leaf__076929__copy6
+   clock buffer clock_slew3 (BUFx6f_ASAP7_75t_SL) drives 13 pins of clknet_3_2__leaf__076929__copy6
+   clock pin over the clock-slew bar: u_basis/pass[1]_reg/CLK 64.4 ps on clknet_1_1__leaf_core_clk_leaf0_net
+   clock pin over the clock-slew bar: u_basis/pass[2]_reg/CLK 65.1 ps on clknet_1_1__leaf_core_clk_leaf0_net
+   clock pin over the clock-slew bar: u_basis/pass[0]_reg/CLK 63.8 ps on clknet_1_1__leaf_core_clk_leaf0_net
+   clock pin over the clock-slew bar: u_sequencer/pass_start_q_reg/CLK 79.3 ps on clknet_1_1__leaf_core_clk_leaf0_net
+   clock buffer clock_slew4 (BUFx6f_ASAP7_75t_SL) drives 3 pins of clknet_1_1__leaf_core_clk_leaf0_net
+   clock buffer clock_slew5 (BUFx6f_ASAP7_75t_SL) drives 1 pins of clknet_1_1__leaf_core_clk_leaf0_net
+   clock buffers for slew: 5
+   slew repair: cells added or changed: 5, nets to route again: 9
+
+A first version, one buffer for every net, put one buffer at the centre of
+four registers 38 um apart; it was stopped before it wrote, and the
+groups were added. The reroute session then routed the 9 nets (the first
+try of its check ran out of memory beside the sign-off run and was run
+again alone): one corner-spacing marker of the stage after attempt 1, on
+``clknet_3_2__leaf__076929__copy6``, none after attempt 2 over all 9 nets
+(1,508 s, a peak of 42.0 GB). ``make stamps`` over the folder then stamped
+the old threshold-voltage recovery, finishing and views as well, since a
+stamp follows the key of the stage before it and not its product's
+content; ``make gds views`` found nothing to do. Those stamps were
+deleted and ``make gds views`` ran the stages after the route ECO again
+(from 12:10).
 
 .. image:: r14-release-routed.png
    :width: 400
 
-The detailed route's wires, and below the core clock's nets (from
-``8_droute.odb``, ``make picture``).
+The finished block's wires, and below the core clock's nets (from
+``9_final.odb``, ``make picture``).
 
 .. image:: r14-release-clock.png
    :width: 400
