@@ -63,9 +63,8 @@ tree's buffers were sized down, under the specification's band of 52 to
 freeze and outline), which gives release 1.0's outline again: a die of
 261.36 um, whose rows forecast a routed 0.523. The die stays under the
 specification's goal of 70,586 um². Run ``r14-release`` routed release 1.1
-on this outline; after the route ECO's repairs its cells filled 0.528 of
-the rows (``make vt-share`` on that stage's database), inside the band.
-The finished block has not been measured yet.
+on this outline; its finished cells fill 0.528 of the rows (``make
+vt-share`` on ``9_final.odb``), inside the band.
 
 The block's database carries a placement blockage and routing obstructions
 on M1 to M9 over the notch. In the LEF abstract the macro's SIZE is the
@@ -245,11 +244,12 @@ extracted database, ``core_clk`` reached its sinks after 421.4 to 557.1 ps
 ``fabric_clk`` after 111.4 to 130.4 ps with 19.0 ps of skew. The core clock missed the
 project's working bounds of 60 ps skew and 400 ps insertion. Release 1.1
 builds the core clock's tree by a plan with SLVT buffers (the physical
-document, section Clock trees). On run ``r14-release``, on the extracted
-block at SS without derates, the route ECO's first session read its sinks
-at 322.4 to 384.1 ps, and at 328.0 to 384.1 ps after its four delay cells
-(their nets not yet routed). ``make clock-tree`` has not yet run on the
-finished block.
+document, section Clock trees). On run ``r14-release``'s finished block
+(``make clock-tree``, extracted, without derates), ``core_clk`` reaches its
+flops after 290.6 to 345.6 ps at SS with 55.0 ps of skew (macro clock pins
+301.3 to 333.9 ps), and after 185.4 to 223.4 ps at FF with 38.0 ps;
+``fabric_clk`` after 99.6 to 115.0 ps at SS with 15.4 ps of skew. Both
+are inside the project's bounds.
 
 Port timing
 -----------
@@ -622,20 +622,21 @@ pins, outline or timing views given here; the clock insertion is in the
 Liberty views' clock-to-output and setup figures. The routed utilisation
 is 0.540 on both revisions, within its band.
 
-Release 1.1, at the head of ``main``, has not been signed off. Its layout
-run ``r14-release`` has reached the route ECO on the routed block; its
-views have not been written yet, so the views named in this guide are
-release 1.0's where a figure is given.
+Release 1.1's base at the head of ``main`` is run ``r14-release``. Its
+sign-off run after the clock-pin slew repair gave SIGNOFF OPEN: 27 groups
+passed, timing, slew, IR drop, LVS, equivalence, the router's markers and
+the deck's windows among them, and the cells' power goal (11.51 mW against
+10.0) stayed open, as ``signoff/pending`` lists.
+Its views were written from its finished database and read back by
+``make views-check`` in both modes. The clip-drop revision has not been
+built on it yet, so the clip-drop views named in this guide are release
+1.0's.
 
-The shift SDC view in its present form and its read-back have not yet run
-on a routed database. On a stitched database of the CI flow (no clock
-tree, a SPEF of placement estimates), the view read in OpenSTA as in
-section Shift-mode timing gave each of the 16,136 scan flops' SI a setup
-and a hold check, where a copy with ``scan_en`` held at 1 on the port gave
-404 of them. The crossings' bound then reached 37 endpoints from
-``core_clk`` to ``fabric_clk`` and 127 back, against 5 and 1. At SS every
-endpoint's slack equalled the database's own shift timing, while a copy
-with ``scan_en`` left free put D's hold slack up to 27.4 ps lower. At FF
-the first SI pins and the ``scan_out`` ports of the 14 core chains
-differed by up to 26.4 ps, over the 5 ps bound, because without a tree the
-register chosen at SS lies far from FF's mean.
+The shift SDC view was read back on ``r14-release``'s finished database
+(``make views-check``, VIEWS CHECK shift PASS at SS and FF): with the
+view, each of the 16,137 scan flops' SI has a setup and a hold check, each
+clock gate's CLK to GCLK arc is enabled, and each of the 33,930 setup and
+32,703 hold endpoints at FF has the slack of the database's own shift
+session (worst hold 5.1 ps at FF). On a stitched database of the CI flow,
+a copy with ``scan_en`` held at 1 on the port gave 404 of the SI pins a
+check, against every one with the view.

@@ -7,7 +7,8 @@ and the shift-mode SDC view, laid out on release 1.1's re-derived outline
 (die 261.36 um) and signed off. It reuses ``r13-repairs``' stages up to
 placement, which the same RTL and scripts had made (the content stamps
 matched), and runs every stage from stitching on with the flow of commit
-1566c71 (``make gds views``). Every figure below
+1566c71 (``make gds views``), the route ECO's held route and slew session
+with the later commits named below. Every figure below
 is from this run unless a row names another.
 
 Clock tree
@@ -382,6 +383,53 @@ stamp follows the key of the stage before it and not its product's
 content; ``make gds views`` found nothing to do. Those stamps were
 deleted and ``make gds views`` ran the stages after the route ECO again
 (from 12:10).
+
+Second finish and sign-off
+==========================
+
+``make gds views`` (12:10 to 12:55) gave, on the extracted block:
+
+.. code-block:: text
+
+   SS   func  setup WNS     15.4 ps  TNS        0.0 ps  hold WNS     29.0 ps  TNS        0.0 ps
+   FF   func  setup WNS    241.0 ps  TNS        0.0 ps  hold WNS      5.1 ps  TNS        0.0 ps
+
+The own checks passed again (``make -k -j2 scan-shift
+SCAN_DB=build/flow/9_final.odb clock-tree vt-share xcheck views-check``,
+12:56 to 13:46):
+
+.. code-block:: text
+
+   PASS SS core_clk skew over 15927 sinks: 55.0 ps (limit 60.0 ps)
+   PASS SS core_clk insertion max: 345.6 ps (limit 400.0 ps)
+   PASS FF core_clk skew over 15927 sinks: 38.0 ps (limit 60.0 ps)
+   PASS SLVT share: 1.64 % of cells (limit 28 %)
+   PASS utilisation: 0.528, 20076.6 um2 of cells in 38056.7 um2 of rows (band 0.52 to 0.54)
+   XCHECK PASS
+   VIEWS CHECK PASS
+   SCAN SHIFT PASS (16 chains, 16137 flops)
+
+``signoff run signoff/chakwal_dea.toml -j 8 -D flow=build/flow --record``
+(12:56 to 14:01), with the clock-slew rows taken out of
+``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 817 s
+   PASS  slack        42 of 42 items passed, 821 s
+   PASS  clocks       16 of 16 items passed, 1535 s
+   PASS  routing      6 of 6 items passed, 2694 s
+   PASS  drc          3 of 3 items passed, 2951 s
+   PASS  rtl          7 of 7 items passed, 3917 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail cell_power_mw: 11.505 (at most 10)
+   SIGNOFF OPEN chakwal_dea (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup slack 15.4 ps at SS, hold slack
+5.1 ps at FF, clock pins' slew up to 54.6 ps at TT, clock skew 53.0 ps in
+sign-off's own measure, IR drop 0.86 % (6.0 mV), 0 router violations and
+0 deck violations, 70.79 mW in all, 11.51 mW of cells. The clip-drop
+revision had not been built on this base when this record was written.
 
 .. image:: r14-release-routed.png
    :width: 400

@@ -1,19 +1,19 @@
 name,figure,value
 chakwal_dea,bench_estimate_cycles,33753
-chakwal_dea,cell_area_um2,19695.8
-chakwal_dea,cell_power_mw,10.9852
-chakwal_dea,core_area_um2,67184.6
-chakwal_dea,die_area_um2,69442.8
-chakwal_dea,excepted_endpoints,5942
+chakwal_dea,cell_area_um2,19863.1
+chakwal_dea,cell_power_mw,11.5052
+chakwal_dea,core_area_um2,66069.6
+chakwal_dea,die_area_um2,68309
+chakwal_dea,excepted_endpoints,5946
 chakwal_dea,exceptions,24
-chakwal_dea,hold_slack_ns,0.008705
+chakwal_dea,hold_slack_ns,0.005145
 chakwal_dea,max_delays_ns,11.0173
 chakwal_dea,period_ns,1.01725
-chakwal_dea,power_mw,70.2646
-chakwal_dea,setup_slack_ns,0.016874
-chakwal_dea,synth_cells,136443
-chakwal_dea,timed_endpoints,67857
-chakwal_dea,wire_length_um,753019
+chakwal_dea,power_mw,70.7875
+chakwal_dea,setup_slack_ns,0.015352
+chakwal_dea,synth_cells,136820
+chakwal_dea,timed_endpoints,67861
+chakwal_dea,wire_length_um,806878
 chakwal_dea_eco,bench_estimate_cycles,33753
 chakwal_dea_eco,cell_area_um2,20328.7
 chakwal_dea_eco,core_area_um2,66069.6
