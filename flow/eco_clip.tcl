@@ -330,21 +330,36 @@ proc leaf_net {leaf} {
 }
 
 # Matching
-# Every net of a cone maps to a base net (through buffers) or to a new net.
+# Every net of a cone maps to base nets (through buffers) or to a new net.
 # A gate whose inputs all map to base nets is taken from the base where a
 # gate of the same function already reads those nets. Only the rest is
-# copied, which leaves out the shared logic that synthesis renamed.
+# copied, which leaves out the shared logic that synthesis renamed. The base
+# can hold several such gates, one for each region that synthesis or repair
+# fanned the function out to (the inverters of rst_n, for one), and a net of
+# the cone then maps to every one of their outputs: a gate that reads any of
+# them matches, and a new cell reads the one nearest to it. canonical names
+# the first base net of each such set for all of them.
 set mapping [dict create]
+set canonical [dict create]
+proc canonical_name {net} {
+  global canonical
+  set name [$net getName]
+  if {[dict exists $canonical $name]} {
+    return [dict get $canonical $name]
+  }
+  return $name
+}
 dict for {net leaf} $leaves {
   set base_net [leaf_net $leaf]
   if {$base_net eq "NULL"} {
     dict set mapping $net [list new $net]
   } else {
-    dict set mapping $net [list base [root_net $base_net]]
+    dict set mapping $net [list base [list [root_net $base_net]]]
   }
 }
 set new_gates {}
 set reused 0
+set equivalents 0
 foreach inst $cone {
   set master $eco_master($inst)
   set outputs [output_pins $master]
@@ -352,63 +367,80 @@ foreach inst $cone {
     error "cone cell [plain_name $inst] ($master) has [llength $outputs] outputs"
   }
   set output_net [dict get $eco_pins($inst) [lindex $outputs 0]]
-  set inputs {}
-  set all_base 1
-  dict for {pin net} $eco_pins($inst) {
-    if {$pin in $outputs} continue
-    lassign [dict get $mapping $net] kind target
-    if {$kind ne "base"} {
-      set all_base 0
-    }
-    lappend inputs $pin $target
-  }
   if {[is_buffer $master]} {
     dict set mapping $output_net [dict get $mapping [dict get $eco_pins($inst) A]]
     continue
   }
-  set match NULL
+  set inputs {}
+  set all_base 1
+  dict for {pin net} $eco_pins($inst) {
+    if {$pin in $outputs} continue
+    lassign [dict get $mapping $net] kind targets
+    if {$kind ne "base"} {
+      set all_base 0
+    }
+    lappend inputs $pin $targets
+  }
+  set matches [dict create]
   if {$all_base} {
-    set wanted [input_key [family $master] [concat {*}[lmap {pin net} $inputs {list $pin [$net getName]}]]]
-    foreach tree_net [tree_nets [lindex $inputs 1]] {
-      foreach iterm [$tree_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set candidate [$iterm getInst]
-        set candidate_master [[$candidate getMaster] getName]
-        if {[family $candidate_master] ne [family $master]} continue
-        set pin_nets {}
-        set output NULL
-        foreach candidate_iterm [$candidate getITerms] {
-          set net [$candidate_iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          if {[$candidate_iterm isOutputSignal]} {
-            set output $net
-          } else {
-            lappend pin_nets [[$candidate_iterm getMTerm] getName] [[root_net $net] getName]
+    set wanted [input_key [family $master] [concat {*}[lmap {pin targets} $inputs {list $pin [canonical_name [lindex $targets 0]]}]]]
+    foreach root [lindex $inputs 1] {
+      foreach tree_net [tree_nets $root] {
+        foreach iterm [$tree_net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set candidate [$iterm getInst]
+          if {[dict exists $matches [$candidate getName]]} continue
+          set candidate_master [[$candidate getMaster] getName]
+          if {[family $candidate_master] ne [family $master]} continue
+          set pin_nets {}
+          set output NULL
+          foreach candidate_iterm [$candidate getITerms] {
+            set net [$candidate_iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$candidate_iterm isOutputSignal]} {
+              set output $net
+            } else {
+              lappend pin_nets [[$candidate_iterm getMTerm] getName] [canonical_name [root_net $net]]
+            }
+          }
+          if {$output ne "NULL" && [input_key [family $master] $pin_nets] eq $wanted} {
+            dict set matches [$candidate getName] $output
           }
         }
-        if {$output ne "NULL" && [input_key [family $master] $pin_nets] eq $wanted} {
-          set match $candidate
-          break
-        }
       }
-      if {$match ne "NULL"} break
     }
   }
-  if {$match ne "NULL"} {
-    dict set mapping $output_net [list base $output]
+  if {[dict size $matches]} {
+    set outputs_found [dict values $matches]
+    set first [lindex $outputs_found 0]
+    foreach output $outputs_found {
+      if {![dict exists $canonical [$output getName]]} {
+        dict set canonical [$output getName] [canonical_name $first]
+      }
+    }
+    dict set mapping $output_net [list base $outputs_found]
     incr reused
+    incr equivalents [expr {[dict size $matches] - 1}]
   } else {
     dict set mapping $output_net [list new $output_net]
     lappend new_gates $inst
   }
 }
-note "cone gates found in the base: $reused, to be added: [llength $new_gates]"
+note "cone gates found in the base: $reused (with $equivalents more gates of the same function and inputs), to be added: [llength $new_gates]"
 foreach inst $new_gates {
   set inputs {}
   dict for {pin net} $eco_pins($inst) {
     if {$pin in [output_pins $eco_master($inst)]} continue
-    lassign [dict get $mapping $net] kind target
-    lappend inputs "$pin=[expr {$kind eq "base" ? [plain_name [$target getName]] : "new"}]"
+    lassign [dict get $mapping $net] kind targets
+    if {$kind eq "base"} {
+      set text [plain_name [[lindex $targets 0] getName]]
+      if {[llength $targets] > 1} {
+        append text " (or [expr {[llength $targets] - 1}] more)"
+      }
+    } else {
+      set text new
+    }
+    lappend inputs "$pin=$text"
   }
   note "  new [dict get $cone_tag $inst] $eco_master($inst) ([plain_name $inst] in the patched netlist) [join $inputs { }]"
 }
@@ -478,8 +510,9 @@ foreach inst $new_cells {
       }
       continue
     }
-    lassign [dict get $mapping $net] kind target
-    if {$kind eq "base"} {
+    lassign [dict get $mapping $net] kind targets
+    if {$kind eq "base" && [llength $targets] == 1} {
+      set target [lindex $targets 0]
       set sinks 0
       foreach tree_net [tree_nets $target] {
         incr sinks [llength [$tree_net getITerms]]
@@ -515,11 +548,11 @@ foreach inst $new_cells {
   }
 }
 
-# The buffer of a base net nearest to a place
-proc nearest_tree_net {root place} {
+# The buffer of a base net, or of its equivalents, nearest to a place
+proc nearest_tree_net {roots place} {
   set best NULL
   set best_distance 0
-  foreach net [tree_nets $root] {
+  foreach net [concat {*}[lmap root $roots {tree_nets $root}]] {
     set source [net_source $net]
     if {$source eq {}} continue
     set step [distance $source $place]
@@ -679,11 +712,11 @@ foreach inst $new_cells {
 # Input pins: new nets, or the base net's buffer nearest the new cell
 proc base_net_for {eco_net place} {
   global mapping new_nets
-  lassign [dict get $mapping $eco_net] kind target
+  lassign [dict get $mapping $eco_net] kind targets
   if {$kind eq "new"} {
-    return [dict get $new_nets $target]
+    return [dict get $new_nets $targets]
   }
-  return [nearest_tree_net $target $place]
+  return [nearest_tree_net $targets $place]
 }
 foreach inst $new_cells {
   set cell [dict get $created $inst]
@@ -1002,6 +1035,10 @@ foreach name $eco_registers {
   note [format "global-route estimate, worse of SS and FF, %-34s setup %7.1f ps  hold %7.1f ps" $name/D \
     [get_property [get_pins $name/D] slack_max] [get_property [get_pins $name/D] slack_min]]
 }
+# The new loads can slow the base paths through the nets that they join.
+report_check_types -max_slew -max_capacitance -violators >> $paths
+note [format "global-route estimate, whole block: setup %.1f ps, %d pins over their slew limit, %d over their capacitance limit" \
+  [worst_slack -max] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # The scan inputs of the new flops, with scan_en left free as the repair
 # sessions leave it
