@@ -548,16 +548,38 @@ foreach inst $new_cells {
   }
 }
 
-# The buffer of a base net, or of its equivalents, nearest to a place
+# Half-perimeter of the box round a net's pins and a place
+proc span_with {net place} {
+  lassign $place x_min y_min
+  set x_max $x_min
+  set y_max $y_min
+  foreach object [concat [lmap iterm [$net getITerms] {$iterm getInst}] [$net getBTerms]] {
+    lassign [center $object] x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  return [expr {$x_max - $x_min + $y_max - $y_min}]
+}
+
+# The net of a base net's buffer tree, or of its equivalents', that a new
+# pin at a place joins: the one whose pins and the place span the smallest
+# box, the nearer driver first among equals. The held route routes a
+# touched net again whole, with the other nets held, so a net that spans
+# less has less wire to lose its layers.
 proc nearest_tree_net {roots place} {
   set best NULL
+  set best_span 0
   set best_distance 0
   foreach net [concat {*}[lmap root $roots {tree_nets $root}]] {
     set source [net_source $net]
     if {$source eq {}} continue
+    set span [span_with $net $place]
     set step [distance $source $place]
-    if {$best eq "NULL" || $step < $best_distance} {
+    if {$best eq "NULL" || $span < $best_span || ($span == $best_span && $step < $best_distance)} {
       set best $net
+      set best_span $span
       set best_distance $step
     }
   }
@@ -738,7 +760,7 @@ foreach name $new_registers {
   [$cell findITerm CLK] connect $leaf
   touch $leaf
 
-  # scan enable of the leaf's nearest flop
+  # scan enable from the tree of the leaf's nearest flop's
   set best NULL
   foreach iterm [$leaf getITerms] {
     set neighbour [$iterm getInst]
@@ -749,9 +771,10 @@ foreach name $new_registers {
       set best_distance $step
     }
   }
-  set scan_enable [[$best findITerm SE] getNet]
+  set scan_enable [nearest_tree_net [list [root_net [[$best findITerm SE] getNet]]] [dict get $places $inst]]
   [$cell findITerm SE] connect $scan_enable
   touch $scan_enable
+  note "scan: enable of $name from [plain_name [$scan_enable getName]] ([llength [$scan_enable getITerms]] pins before)"
 
   # SI from the chain's last flop, and that flop's path to scan_out moved to the new one
   set chain [dict get $chain_of $inst]
