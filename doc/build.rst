@@ -73,7 +73,10 @@ targets of ``eco.mk``, in ``build/eco/flow``: ``eco-rtl`` and ``eco-synth``
 (the patched RTL and its netlist), ``eco-place`` (``flow/eco_clip.tcl``:
 the changed logic copied into the base's routed database, the new flop on
 an existing clock leaf and at the end of a core chain, incremental global
-route), ``eco-route`` (``flow/eco_clip_route.tcl``: detailed route of the
+route; a gate of the changed cones that the base already holds, under any
+name and in as many copies as synthesis and repair made, is taken from the
+base, and a new pin joins the net of those copies' buffer trees whose pins
+and the new cell span the smallest box), ``eco-route`` (``flow/eco_clip_route.tcl``: detailed route of the
 touched nets with ``flow/held_route.py``, filler, ``9_eco.*``),
 ``eco-timing``, ``eco-gds`` and ``views-eco``. They take the base from
 ``ECO_BASE_DIR`` (``FLOW_DIR``) and never build it.

@@ -494,8 +494,9 @@ after the ``read_liberty`` lines:
 The SPEF goes last, because OpenSTA times a port load that is set after
 the SPEF wrongly until the SPEF is read again.
 
-The view holds ``scan_en`` at 1 on the SE pins of the scan flops (16,136
-of them, one ``set_case_analysis`` line each) and leaves the port and the
+The view holds ``scan_en`` at 1 on the SE pins of the scan flops (16,137
+of them in run ``r14-release``'s base and 16,138 in its clip-drop
+revision, one ``set_case_analysis`` line each) and leaves the port and the
 SE pins of the clock gates free. This is because the kit's ICG has a
 falling CLK to GCLK arc whose condition is true whenever SE is 1, and
 OpenSTA then disables the default arc, which carries the rising edge. A
@@ -596,15 +597,19 @@ and CLIPPED shows why. Both revisions count clipped blocks in CLIPPED.
 
 The ECO stage puts the new flop on a leaf of the input unit's clock branch
 and at the end of the core chain whose last flop lies nearest. Where that
-last flop hangs on another clock leaf, the shift path gets a hold buffer.
-In run ``r10-release`` on that run's finished base, the stage added 9
-cells (seven gates, the flop and the buffer), removed one dead gate, moved
-none and routed 21 nets (30 with the held neighbours that its check
-released). The new flop joined the end of chain 13. After extraction the
-revision's worst setup and hold equal the base's in both modes (+13.2 ps
-setup at SS, +6.0 ps hold at FF), and the accumulator macros' write
-enables keep 366.9 ps of setup slack at SS on the base; the clip-drop
-revision's registered block-accept bit (``buffer_accept_q``) has 376.4 ps.
+last flop hangs on another clock leaf, the shift path gets a hold buffer. A
+gate of the changed logic that the base already holds is taken from the
+base, and each new pin, the new flop's scan enable among them, joins the
+net of the base signal's buffer tree whose pins and the new cell span the
+smallest box. In run ``r14-release`` on that run's finished base, the stage
+added 8 cells (six gates, the flop and the buffer), removed one dead gate,
+moved and resized none and routed 20 nets (24 with the held neighbours that
+its check released). The new flop joined the end of chain 13. After
+extraction the revision's worst setup at SS and worst hold are those of the
+base within 0.2 ps in both modes (functional setup +15.3 ps against +15.4
+ps, hold +5.1 ps at FF in both), the accumulator macros' write enables keep
+351.0 ps of setup slack at SS (351.6 ps on the base), and the new flop's D
+has 101.9 ps.
 
 What has been run
 =================
@@ -628,9 +633,12 @@ passed, timing, slew, IR drop, LVS, equivalence, the router's markers and
 the deck's windows among them, and the cells' power goal (11.51 mW against
 10.0) stayed open, as ``signoff/pending`` lists.
 Its views were written from its finished database and read back by
-``make views-check`` in both modes. The clip-drop revision has not been
-built on it yet, so the clip-drop views named in this guide are release
-1.0's.
+``make views-check`` in both modes. The clip-drop revision built on that
+base gave SIGNOFF PASS in its sign-off run, timing, slew, IR drop, LVS,
+equivalence, the frozen placement, clock tree and ports, the router's
+markers and the deck's windows among them; its views were written from
+its finished database ``9_eco.odb`` and read back by ``make
+views-check-eco`` in both modes.
 
 The shift SDC view was read back on ``r14-release``'s finished database
 (``make views-check``, VIEWS CHECK shift PASS at SS and FF): with the

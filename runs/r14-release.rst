@@ -8,8 +8,10 @@ and the shift-mode SDC view, laid out on release 1.1's re-derived outline
 placement, which the same RTL and scripts had made (the content stamps
 matched), and runs every stage from stitching on with the flow of commit
 1566c71 (``make gds views``), the route ECO's held route and slew session
-with the later commits named below. Every figure below
-is from this run unless a row names another.
+with the later commits named below, and then the clip-drop revision on
+its finished base (section Clip-drop revision, the ECO's stages of
+commits 76dbd2a, 8747416 and 672d973). Every figure below is from this
+run unless a row names another.
 
 Clock tree
 ==========
@@ -428,8 +430,7 @@ SCAN_DB=build/flow/9_final.odb clock-tree vt-share xcheck views-check``,
 Its figures (``runs/signoff.csv``): setup slack 15.4 ps at SS, hold slack
 5.1 ps at FF, clock pins' slew up to 54.6 ps at TT, clock skew 53.0 ps in
 sign-off's own measure, IR drop 0.86 % (6.0 mV), 0 router violations and
-0 deck violations, 70.79 mW in all, 11.51 mW of cells. The clip-drop
-revision had not been built on this base when this record was written.
+0 deck violations, 70.79 mW in all, 11.51 mW of cells.
 
 .. image:: r14-release-routed.png
    :width: 400
@@ -440,6 +441,230 @@ The finished block's wires, and below the core clock's nets (from
 .. image:: r14-release-clock.png
    :width: 400
 
+
+Clip-drop revision
+==================
+
+First build
+-----------
+
+``make eco-gds eco-timing views-eco`` (15:04 to 16:18, alone on the
+machine) on the finished base, with the ECO flow of commit 76dbd2a. The
+patched RTL's synthesis was that of an earlier build (its inputs
+unchanged). The placement stage (72 s) added 11 cells (nine gates, the
+flop and its scan hold buffer), removed the dead gate ``_191108_``, moved
+and resized none, and left 25 nets to route; its held route took five
+attempts (2,774 s, a peak of 43.3 GB) and ended with none of the stage's
+markers over its 28 nets. The ECO's timing on the extracted block:
+
+.. code-block:: text
+
+   eco      func  SS setup WNS   -126.5 ps TNS    -2764.1 ps  hold WNS     29.0 ps
+   eco      shift SS setup WNS   -133.6 ps TNS    -2436.4 ps  hold WNS     29.0 ps
+   max slew: eco_capture_clip_1/B 827.10 ps, _148877_/Y 652.85 ps (limit 320.00)
+
+The stage had mapped the patched netlist's ``_000029_``, the inverse of
+``rst_n``, to the first inverter of ``rst_n``'s buffer tree that its search
+met, ``_148877_`` (INVx1, at x 249, y 137 um), and not to the base's
+``_126577_`` beside the input unit. The base's OR3 of
+``input_clock_enable``, which reads ``_126577_``'s net, then did not match,
+so the stage copied it and two gates behind it at x 73, y 193 um, on a net
+from the far inverter. The global-route estimate had shown the inverter's
+501 ps of slew, but the stage reported only the changed registers' slack
+(+212.4 ps at ``u_input/capture_clip_reg/D``, with the estimate's shorter
+clock latency). Commit 8747416 maps a cone net to every base gate of its
+function and inputs, so that a gate reading any of them matches and a new
+cell reads the one nearest to it, and the estimate now reports the whole
+block's worst setup slack and its slew and capacitance violators.
+
+Second build
+------------
+
+``make eco-gds eco-timing views-eco`` again with commit 8747416 (16:24 to
+17:24, alone on the machine). The placement stage (90 s) took 50 of the cones' 65 gates from the
+base, with 4 more copies of them (9 are buffers, which the stage looks
+through), and added 8 cells: six gates, the flop
+``u_input/capture_clip_reg`` on the leaf
+``clknet_1_1__leaf_core_clk_leaf0_net`` at the end of chain 13, and the
+scan hold buffer ``eco_capture_clip_scan_hold``; it removed ``_191108_``
+(AOI21x1, RVT), moved and resized none, and left 20 nets to route. Its
+global-route estimate: setup +436.2 ps and hold +31.8 ps at
+``u_input/capture_clip_reg/D``, +349.6 ps and +110.0 ps at
+``u_sequencer/buffer_accept_q_reg/D``, hold +35.1 ps at the new flop's SI;
+for the whole block +70.8 ps of setup, no pin over its slew or capacitance
+limit. Its held route (``reports/held_route_eco_clip.txt``, 8 threads,
+2,190 s, a peak of 43.3 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Router's violations
+     - Check's markers of the stage
+   * - 1
+     - 20 (26.2 % of the block), 300 s
+     - 0
+     - 17: corner spacing 2 on M2 and 12 on M3, 3 shorts on M2
+   * - 2
+     - 13, 240 s
+     - 3 (one held net released)
+     - not checked
+   * - 3
+     - 14, 207 s
+     - 0
+     - 2 (corner spacing on M3)
+   * - 4
+     - 2, 117 s
+     - 0
+     - 1 (corner spacing on M3)
+   * - 5
+     - 1, 44 s
+     - 0
+     - 0, and 0 in the check over all 23 nets that the stage routed (3
+       strips, 324 s)
+
+No corner patch was needed. Timing before (base) and after (ECO) on
+extracted parasitics (``reports/eco_clip_timing.txt``):
+
+.. code-block:: text
+
+   base     func  SS setup WNS     15.4 ps  hold WNS     29.0 ps
+   base     func  FF setup WNS    241.0 ps  hold WNS      5.1 ps
+   base     shift SS setup WNS     47.9 ps  hold WNS     29.0 ps
+   base     shift FF setup WNS    431.1 ps  hold WNS      5.1 ps
+   eco      func  SS setup WNS     15.3 ps  hold WNS     29.0 ps
+   eco      func  FF setup WNS    240.5 ps  hold WNS      5.1 ps
+   eco      shift SS setup WNS     48.1 ps  hold WNS     29.0 ps
+   eco      shift FF setup WNS    431.2 ps  hold WNS      5.1 ps
+
+At SS in functional mode (``reports/eco_clip_timing_*_func_SS.paths``) the
+accumulator macros' write enables keep 351.0 ps of setup slack
+(``u_accumulator/phase_q[2]_reg`` to ``u_acc_ram2``; 351.6 ps on the
+base), ``front_accept_q`` 194.5 ps (194.4 ps), and the new flop's D
+102.9 ps from ``u_input/cap_clip_reg``.
+
+The own checks on ``9_eco.odb`` passed (``make -k -j2 scan-shift-eco
+clock-tree-eco vt-share-eco xcheck-eco views-check-eco``, 17:25 to 17:54):
+core_clk skew 55.0 ps and insertion 290.6 to 345.6 ps at SS over 15,928
+sinks (38.0 ps of skew at FF), SLVT share 1.64 %, utilisation 0.528,
+XCHECK PASS, VIEWS CHECK PASS (both modes), SCAN SHIFT PASS (16 chains,
+16,138 flops).
+
+``signoff run signoff/chakwal_dea_eco.toml -j 8 -D base=build/flow -D
+eco=build/eco/flow -D dead_gate=_191108_ --record`` (17:25 to 18:08) gave
+SIGNOFF FAIL: 28 groups passed (routing, DRC, LVS, equivalence, frozen,
+slack, clocks and goals among them), and electrical did not:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 392 s
+           fail slew/func/SS: 19 pins over; worst _188724_/SE 0.36 ns (at most 0.32), _188721_/SE 0.3596 ns (at most 0.32)
+           fail slew/func/FF: 15 pins over; worst _188716_/SE 0.3243 ns (at most 0.32), _188712_/SE 0.3242 ns (at most 0.32)
+   SIGNOFF FAIL chakwal_dea_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The pins were the SE pins of clock gates on ``net5157``, the scan-enable
+net of 65 pins that the new flop's SE had joined (the net of the nearest
+flop on its clock leaf). The held route routes a touched net again whole
+with the other nets held: in the base ``net5157`` ran 31.1 um on M5, and
+after the ECO 0.2 um (99.6 um on M3 against 66.2 um), and the clock gates'
+SE slew rose from 209 to 360 ps at SS for about the same wire capacitance
+(23.6 fF against 23.5 fF). The ECO's own timing report had listed the same
+pins (``reports/eco_clip_timing_eco_func_SS.electrical``). Commit 672d973
+makes a new pin join the net of the base tree whose pins and the new
+place span the smallest box, the scan enable too.
+
+Third build
+-----------
+
+``make eco-place`` (18:12, 70 s), then ``make eco-gds eco-timing
+views-eco`` (18:14 to 19:05, alone on the machine until the sign-off run
+below started at 18:54). The placement stage added and removed the same
+cells as in the second build (8 added, ``_191108_`` removed, 0 moved or
+resized, 20 nets to route); the new flop's SE joined ``net5173`` (55 pins,
+45 um of wire on M2 to M4 in the base), and an input of the block-accept
+logic joined ``net2391`` in place of ``_067909_``. Global-route estimate:
+setup +436.2 ps at ``u_input/capture_clip_reg/D``, +353.1 ps at
+``u_sequencer/buffer_accept_q_reg/D``, hold +34.2 ps at the new flop's SI;
+for the whole block +70.8 ps, no pin over its slew or capacitance limit.
+Its held route (8 threads, 1,749 s, a peak of 42.6 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Router's violations
+     - Check's markers of the stage
+   * - 1
+     - 20 (25.5 % of the block), 257 s
+     - 0
+     - 14: corner spacing 3 on M2 and 8 on M3, 3 shorts on M2
+   * - 2
+     - 12, 157 s
+     - 4 (one held net released)
+     - not checked
+   * - 3
+     - 13, 128 s
+     - 0
+     - 3 (corner spacing on M3)
+   * - 4
+     - 3, 113 s
+     - 0
+     - 2 (corner spacing on M2 and M3)
+   * - 5
+     - 3, 97 s
+     - 0
+     - 0, and 0 in the check over all 24 nets that the stage routed (3
+       strips, 370 s)
+
+No corner patch was needed. Timing on extracted parasitics
+(``reports/eco_clip_timing.txt``; the base's lines as in the second
+build):
+
+.. code-block:: text
+
+   eco      func  SS setup WNS     15.3 ps  hold WNS     29.0 ps
+   eco      func  FF setup WNS    240.5 ps  hold WNS      5.1 ps
+   eco      shift SS setup WNS     47.9 ps  hold WNS     29.0 ps
+   eco      shift FF setup WNS    431.1 ps  hold WNS      5.1 ps
+
+No pin over its slew or capacitance limit in either mode at SS or FF
+(``reports/eco_clip_timing_eco_*.electrical``). At SS in functional mode
+the accumulator macros' write enables keep 351.0 ps of setup slack,
+``front_accept_q`` 194.2 ps, and the new flop's D 101.9 ps from
+``u_input/cap_clip_reg``.
+
+The own checks on ``9_eco.odb`` passed again (``make -k -j2
+scan-shift-eco clock-tree-eco vt-share-eco xcheck-eco views-check-eco``,
+19:03 to 19:30): core_clk skew 55.0 ps and insertion up to 345.6 ps at SS
+(38.0 ps and 223.4 ps at FF), SLVT share 1.64 %, utilisation 0.528
+(20,077.5 um2 of cells in 38,056.7 um2 of rows), XCHECK PASS, VIEWS CHECK
+PASS (both modes), SCAN SHIFT PASS (16 chains, 16,138 flops).
+
+``signoff run signoff/chakwal_dea_eco.toml -j 8 -D base=build/flow -D
+eco=build/eco/flow -D dead_gate=_191108_ --record`` (18:54 to 19:35):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 399 s
+   PASS  slack        42 of 42 items passed, 402 s
+   PASS  frozen       10 of 10 items passed, 288 s
+   PASS  clocks       16 of 16 items passed, 867 s
+   PASS  routing      6 of 6 items passed, 1666 s
+   PASS  drc          3 of 3 items passed, 1933 s
+   PASS  rtl          7 of 7 items passed, 2428 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS chakwal_dea_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``, ``build/signoff/eco_full/report.json``):
+setup slack 15.3 ps at SS, hold slack 5.1 ps at FF, clock pins' slew up to
+54.6 ps at TT, clock skew 53.0 ps in sign-off's own measure, IR drop 0.86 %
+(6.0 mV), 0 router violations and 0 deck violations, 70.79 mW in all,
+cell area 19,864 um2, 136,615 cells after synthesis of the patched RTL,
+16,154 registers, 8 cells added, 1 removed, 0 resized and 0 moved (the
+goal's bound is 200), 25 nets rerouted in sign-off's count. The
+revision's sign-off has no cell-power goal.
 
 Markers of the router's check outside the stage
 ===============================================

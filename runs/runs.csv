@@ -24,3 +24,4 @@ r11-route,routed and signed off (release 1.1 base: SIGNOFF FAIL on goals alone w
 r12-clock-power,routed and signed off (release 1.1 base with the clock buffers sized down: SIGNOFF FAIL on electrical (6 pins at FF 321.7 ps) with goals open at 10.99 mW; sign-off figures),16.9,0.0,8.7 (func and shift FF),0,0 router markers; 0 deck markers,19696,0.513
 r13-repairs,detailed route (control repairs and the re-derived outline; route ECO unfinished; timing from the global-route estimates),0.0,0.0,10.0 (func and shift FF; the margin),0,0 router violations (detailed route),not measured,0.497 (placed)
 r14-release,sign-off (release 1.1 base: SLVT clock tree; held route with hot-spot release and corner patches; clock-pin slew buffers; SIGNOFF OPEN on the cell-power goal),15.4,0.0,5.1 (func FF),0,0 router violations; 0 deck violations,19863,0.528
+r14-release,clip-drop sign-off (release 1.1 clip-drop revision on r14-release's base: 8 cells added; 1 removed; 0 moved; SIGNOFF PASS; sign-off figures),15.3,0.0,5.1 (func FF),0,0 router violations; 0 deck violations,19864,0.528
